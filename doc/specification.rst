@@ -209,8 +209,9 @@ The monitor watches symbol positions 45 to 49. Their symbols wait in a delay
 line of ``L - 1`` registers after the input register, so that in the cycle
 when the output register holds a cycle's decisions the delay line holds the
 same cycle's symbols. The monitor first registers those five symbols, the five
-decisions (converted from Gray code to level indices) and ``dec_valid``. In the
-next cycle, if that registered valid is 1, it does the following for each
+decisions (converted from Gray code to level indices) and ``dec_valid``, so
+that they are held in cycle ``t+L+1`` for the symbols of cycle ``t``. In that
+cycle, if that registered valid is 1, it does the following for each
 position ``p = 46 .. 49``, with ``d`` its decision, ``q`` the decision at
 ``p-1`` and ``x`` its symbol, using the controller's reference table as it
 stands in that cycle:
@@ -230,9 +231,10 @@ cycle as an update wins, and the update is lost.
 
 The margin count runs over a window of ``WINDOW + 1`` valid cycles. A window
 counter holds the number of valid cycles already in the window. A valid cycle
-in which that counter is ``WINDOW`` or more completes the window: the count
-including that cycle is stored in ``COUNT``, the running count and the window
-counter restart from zero, and the mode controller evaluates ``COUNT``. With valid low, the tap, the count and the window
+in which that counter is ``WINDOW`` or more completes the window: the running
+count and the window counter restart from zero, and the mode controller
+evaluates the count including that cycle. The same count reaches ``COUNT`` one
+edge later, which only an APB read can see. With valid low, the tap, the count and the window
 hold. The running count is 20 bits and cannot overflow (at most 4 x 65,536).
 
 Mode controller
@@ -240,7 +242,9 @@ Mode controller
 
 At each window's end, the automatic target becomes the trellis when
 ``COUNT >= THRESH_HI``, the DFE when ``COUNT <= THRESH_LO``, and stays as it
-was otherwise (the trellis after reset). ``THRESH_HI`` is tested first. The
+was otherwise (the trellis after reset). The target register changes at the
+edge that ends the completing cycle, from the count that includes that cycle,
+so a handover that it asks for starts at the end of the following cycle. ``THRESH_HI`` is tested first. The
 detector wanted in a cycle is the one that ``CTRL.MODE`` forces (1 trellis,
 2 DFE), or the automatic target (``MODE`` 0 or 3).
 
@@ -306,7 +310,11 @@ Each reset is synchronized in its own domain by two flip-flops, which delay
 both its assertion and its release by two cycles. ``test_mode`` holds every
 synchronized reset inactive, so that scan can shift and capture. The core reset
 reaches the tiles through a register tree of fixed depth (two registers, then
-the tile's own).
+the tile's own). The top's own core registers are reset from the second tree
+register, the one that drives the tiles' ``rst_n``, so that the reference load
+in the first cycle after reset reaches tiles that are already out of reset.
+A core reset therefore acts on the top's registers four cycles after
+``core_rst_n`` falls and ends four cycles after it rises.
 
 Each reset also reaches the other domain through a two-flop synchronizer. Both
 halves of the handshake are held in reset while either domain is. So:

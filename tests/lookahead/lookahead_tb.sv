@@ -3,7 +3,7 @@
 
 module lookahead_tb;
 
-  parameter int LOOKAHEAD = 6;
+  localparam int LOOKAHEAD = mlse_pkg::LOOKAHEAD;
 
   localparam int CORE_HALF_PS = 452;
   localparam int PCLK_HALF_PS = 5000;
@@ -37,7 +37,7 @@ module lookahead_tb;
   always #(CORE_HALF_PS) core_clk = ~core_clk;
   always #(PCLK_HALF_PS) pclk = ~pclk;
 
-  mlse_top #(.LOOKAHEAD(LOOKAHEAD)) dut (
+  mlse_top dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .pclk       (pclk),

@@ -23,9 +23,10 @@ for file in rtl/mlse_pkg.sv rtl/mlse_top.sv rtl/mlse_tile.sv tests/lookahead/loo
   [ -f "$root/$file" ] || fail "missing $file"
 done
 
-# rtl/ sources with the package first, and the kit's cell models for the clock gates
+# rtl/ sources after the package, and the kit's cell models for the clock gates
 [ -f "$cells" ] || fail "missing kit cell models $cells"
-sources=("$root/rtl/mlse_pkg.sv")
+grep -q '^  localparam int LOOKAHEAD = [0-9]*;' "$root/rtl/mlse_pkg.sv" || fail "rtl/mlse_pkg.sv sets no LOOKAHEAD"
+sources=()
 for file in "$root"/rtl/*.sv; do
   [ "$file" = "$root/rtl/mlse_pkg.sv" ] || sources+=("$file")
 done
@@ -43,12 +44,14 @@ for depth in "${depths[@]}"; do
     *) fail "depth $depth outside 4 to 8" ;;
   esac
 
-  # build
+  # build, with the package's depth changed in a copy
   mkdir -p "$build/la$depth"
+  sed "s/^  localparam int LOOKAHEAD = [0-9]*;/  localparam int LOOKAHEAD = $depth;/" \
+    "$root/rtl/mlse_pkg.sv" > "$build/la$depth/mlse_pkg.sv"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-    --top-module lookahead_tb -GLOOKAHEAD="$depth" \
+    --top-module lookahead_tb \
     -I"$root/rtl" --Mdir "$build/la$depth" -j 2 -o lookahead_tb \
-    "${sources[@]}" "$root/tests/lookahead/lookahead_tb.sv" \
+    "$build/la$depth/mlse_pkg.sv" "${sources[@]}" "$root/tests/lookahead/lookahead_tb.sv" \
     > "$build/la$depth/build.log" 2>&1 || fail "build at depth $depth, see $build/la$depth/build.log"
 
   # cases at this depth
