@@ -55,9 +55,16 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=channels",
+      "+test=monitor",
+      "+test=registers",
+      "+test=collisions",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=vectors"
     ]
   },
   "spec": "doc/specification.rst",
