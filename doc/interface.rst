@@ -117,9 +117,9 @@ Read of ``C1``, ``COUNT``, ``STATUS`` or        the snapshot taken in the core c
 Automatic target changes during a handover      as for ``CTRL.MODE``
 Write of ``C0`` or ``C1`` during a handover     the new table is loaded into both detectors;
                                                 the handover's timing is unchanged
-Write of ``C0`` or ``C1`` that changes the      one ``ref_load`` in the cycle after the table
-table                                           changes; a write that leaves the table alone
-                                                loads nothing
+Write of ``C0`` or ``C1`` that changes the      one ``ref_load``, held in the same cycle as the
+table                                           new table register; a write that leaves the
+                                                table alone loads nothing
 Write of ``WINDOW`` during a window             takes effect at once: the window ends at the
                                                 first valid cycle in which the cycles counted
                                                 reach the new ``WINDOW + 1`` or more

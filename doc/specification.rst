@@ -321,7 +321,9 @@ halves of the handshake are held in reset while either domain is. So:
 
 * A core reset alone returns every core register to its reset value, clears
   every valid register and the handover, and reloads the reference table in
-  its first cycle out of reset. The pass-through keeps running. A core-register
+  its first cycle out of reset. ``dec_valid`` is 0 while the reset acts and
+  follows ``sym_valid`` again, ``L`` cycles later, once it has ended. The
+  decisions are defined again ``L`` cycles after the reset ends. The pass-through keeps running. A core-register
   access that is pending or starts while the APB side sees the core in reset
   ends at once with ``pslverr`` 1 and has no effect. ``ID`` still answers.
 * A ``pclk`` reset alone clears the APB slave. While its synchronized reset is
