@@ -157,12 +157,14 @@ def main():
     differing = r1_wrong_warmup_differs(stimulus)
     if differing < len(stimulus) // 4:
         raise SystemExit(f"R1 case too weak: {differing} cycles")
-    model, expected = run_case(6, stimulus, r1_writes)
-    write_case("r1", 6, stimulus, expected)
-    errors = sum(gray_to_index(code) != (3 if cycle % 2 == 0 else 0)
-                 for cycle, (codes, valid) in enumerate(expected[model.latency:])
-                 for code in codes[SYMBOLS - WARMUP:])
-    print(f"r1 la6: {differing} cycles sensitive to the warm-up, {errors} tail errors")
+    for lookahead in (4, 6, 8):
+        model, expected = run_case(lookahead, stimulus, r1_writes)
+        stimulus_name = None if lookahead == 6 else "r1_vectors_la6.hex"
+        write_case("r1", lookahead, stimulus, expected, stimulus_name)
+        errors = sum(gray_to_index(code) != (3 if cycle % 2 == 0 else 0)
+                     for cycle, (codes, valid) in enumerate(expected[model.latency:])
+                     for code in codes[SYMBOLS - WARMUP:])
+        print(f"r1 la{lookahead}: {differing} cycles sensitive to the warm-up, {errors} tail errors")
 
     stimulus = handover_stimulus()
     for lookahead in (4, 6, 8):

@@ -8,26 +8,14 @@ module mlse_dfe #(
 ) (
   input  logic [1:0]   dfe_clk,
   input  logic [69:0]  window,
-  input  logic [127:0] reference,
+  input  logic [119:0] midpoint,
   output logic [11:0]  decisions
 );
 
   localparam int N = 10 + LOOKAHEAD;
 
-  // Midpoints are kept at twice the scale, so a sample exactly on one goes to
-  // the lower level without any rounding.
-  logic signed [9:0] midpoint [4][3];
-
-  for (genvar b = 0; b < 4; b++) begin : g_previous
-    for (genvar k = 0; k < 3; k++) begin : g_threshold
-      logic [7:0] below;
-      logic [7:0] above;
-
-      assign below = reference[8*(4*k+b) +: 8];
-      assign above = reference[8*(4*(k+1)+b) +: 8];
-      assign midpoint[b][k] = {{2{below[7]}}, below} + {{2{above[7]}}, above};
-    end
-  end
+  // Midpoints come at twice the scale, so a sample exactly on one goes to the
+  // lower level without any rounding.
 
   // speculative slicers
   logic [9:0][7:0] speculation;
@@ -48,7 +36,7 @@ module mlse_dfe #(
       logic [2:0] over;
 
       for (genvar k = 0; k < 3; k++) begin : g_compare
-        assign over[k] = doubled > midpoint[B][k];
+        assign over[k] = doubled > $signed(midpoint[10*(3*B+k) +: 10]);
       end
 
       assign spec_next[2*c +: 2] = {1'b0, over[0]} + {1'b0, over[1]} + {1'b0, over[2]};

@@ -2,7 +2,7 @@
 package mlse_pkg;
 
   // look-ahead depth, 4 to 8
-  localparam int LOOKAHEAD = 6;
+  localparam int LOOKAHEAD = 4;
 
   localparam int SYMBOLS = 96;
   localparam int SYMBOL_BITS = 7;

@@ -72,6 +72,30 @@ module mlse_tile #(
     end
   end
 
+  // DFE midpoints, loaded beside the reference register
+  // The sums of adjacent levels are registered here rather than formed in
+  // the DFE's slicers, which keeps the adder off the slicer's one-cycle path.
+  // They load with ref_q from the same port register, so they always match it.
+  logic [119:0] midpoint_next;
+  logic [119:0] midpoint_q;
+
+  for (genvar b = 0; b < 4; b++) begin : g_previous
+    for (genvar k = 0; k < 3; k++) begin : g_threshold
+      logic [7:0] below;
+      logic [7:0] above;
+
+      assign below = ref_level_q[8*(4*k+b) +: 8];
+      assign above = ref_level_q[8*(4*(k+1)+b) +: 8];
+      assign midpoint_next[10*(3*b+k) +: 10] = {{2{below[7]}}, below} + {{2{above[7]}}, above};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (ref_load_q) begin
+      midpoint_q <= midpoint_next;
+    end
+  end
+
   // valid, from the port register to the output register
   logic [N+3:0] valid_q;
 
@@ -126,7 +150,7 @@ module mlse_tile #(
   ) u_dfe (
     .dfe_clk   (dfe_clk),
     .window    (win_data_q[69:0]),
-    .reference (ref_q),
+    .midpoint  (midpoint_q),
     .decisions (dfe_decisions)
   );
 

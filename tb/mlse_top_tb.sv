@@ -87,7 +87,7 @@ module mlse_top_tb;
   endfunction
 
   // Traffic
-  typedef enum {IDLE, CHANNEL, UNIFORM, CONSTANT, EXTREMES, MIDPOINTS, ENDINGS, VECTORS} traffic_t;
+  typedef enum {IDLE, CHANNEL, UNIFORM, CONSTANT, EXTREMES, MIDPOINTS, NEAR_PAIR, ENDINGS, VECTORS} traffic_t;
 
   traffic_t traffic;
   int channel_c0;
@@ -134,6 +134,12 @@ module mlse_top_tb;
           x = sum >>> 1;
           if (sum % 2 != 0 && $urandom_range(1))
             x++;
+        end
+        NEAR_PAIR: begin
+          if (i == 48 || i == 49)
+            x = (reference_level(1, previous_level) + reference_level(2, previous_level)) >>> 1;
+          else
+            x = reference_level(level, previous_level);
         end
         default: begin
           if (traffic == ENDINGS && i >= SYMBOLS - 4)
@@ -597,6 +603,13 @@ module mlse_top_tb;
     constant_symbol = 63;
     channel_pass(63, 31);
 
+    // Symbols at the rails on a tap as large as the cursor. Reference levels
+    // then coincide in pairs and most branch metrics clip at 63, so ties and
+    // clipped metrics decide the paths.
+    traffic = EXTREMES;
+    channel_pass(16, 16);
+    channel_pass(14, 14);
+
     // random channels with gaps in valid
     for (int pass_number = 0; pass_number < 6; pass_number++) begin
       use_channel(random_between(4, 40), random_between(-12, 12), random_between(0, 12));
@@ -612,6 +625,7 @@ module mlse_top_tb;
     logic [31:0] value;
     logic [11:0] held[4] = '{ADDR_C1, ADDR_COUNT, ADDR_STATUS, ADDR_HANDOVERS};
     int tap;
+    int long_window = 2200;
 
     start_run();
     valid_percent = 100;
@@ -669,6 +683,49 @@ module mlse_top_tb;
       read_checked(ADDR_COUNT);
       read_checked(ADDR_C1);
     end
+
+    // A count of exactly THRESH_LO over a window of more than 2048 cycles,
+    // with a gap in valid after the 2048th. With no tap the near test does
+    // not depend on the decisions, so symbols 48 and 49 on a threshold and
+    // 46 and 47 on a level make exactly two near positions in every valid
+    // cycle.
+    valid_percent = 0;
+    use_channel(16, 0, 0);
+    traffic = NEAR_PAIR;
+    wait_cycles(model.latency() + 8);
+    write_register(ADDR_CTRL, 0);
+    write_register(ADDR_C1, 0);
+    write_register(ADDR_MARGIN, 2);
+    write_register(ADDR_THRESH_LO, 0);
+    write_register(ADDR_THRESH_HI, 2);
+    write_register(ADDR_WINDOW, 0);
+
+    // windows of one cycle restart the count and pick the trellis
+    valid_percent = 100;
+    wait_cycles(100);
+    valid_percent = 0;
+    wait_cycles(model.latency() + 8);
+    write_register(ADDR_THRESH_HI, 32'hF_FFFF);
+    write_register(ADDR_WINDOW, long_window);
+    write_register(ADDR_THRESH_LO, 2 * (long_window + 1));
+    read_register(ADDR_STATUS, value);
+    if (value[4] !== 1'b0)
+      fail("the automatic target is not the trellis after windows at THRESH_HI");
+
+    valid_percent = 100;
+    wait_cycles(2048 + model.latency() + 20);
+    valid_percent = 0;
+    wait_cycles(model.latency() + 20);
+    valid_percent = 100;
+    wait_cycles(long_window - 2048 + model.latency() + 20);
+    read_register(ADDR_COUNT, value);
+    if (value !== 2 * (long_window + 1))
+      fail($sformatf("COUNT is %0d after a window of %0d cycles with two near positions each", value, long_window + 1));
+    read_register(ADDR_STATUS, value);
+    if (value[4] !== 1'b1)
+      fail("a count equal to THRESH_LO did not pick the DFE");
+    wait_cycles(100);
+    read_checked(ADDR_HANDOVERS);
   endtask
 
   // Reset values and register access
@@ -925,6 +982,20 @@ module mlse_top_tb;
       join
       read_after_reset(ADDR_C0, value);
     end
+
+    // A write cut by a core reset and retried back to back until the core
+    // takes it. The bus never goes idle, so the retry that follows the
+    // release is a new transfer and must be performed.
+    for (int offset = 0; offset < 4; offset++) begin
+      fork
+        write_after_reset(ADDR_C0, 48 + offset);
+        begin
+          @apb_setup;
+          core_reset(RESET_NS + offset * PCLK_PERIOD / 2.0);
+        end
+      join
+      read_checked(ADDR_C0);
+    end
     read_all();
   endtask
 
@@ -971,8 +1042,7 @@ module mlse_top_tb;
     play_vectors("top", {"tests/cases/top_vectors_", depth, ".hex"}, {"tests/cases/top_expected_", depth, ".hex"}, "");
     play_vectors("dfe", {"tests/cases/top_vectors_", depth, ".hex"}, {"tests/cases/dfe_expected_", depth, ".hex"},
                  "tests/cases/dfe_setup.hex");
-    if (LOOKAHEAD == 6)
-      play_vectors("r1", "tests/cases/r1_vectors_la6.hex", "tests/cases/r1_expected_la6.hex", "tests/cases/r1_setup.hex");
+    play_vectors("r1", "tests/cases/r1_vectors_la6.hex", {"tests/cases/r1_expected_", depth, ".hex"}, "tests/cases/r1_setup.hex");
   endtask
 
   // Watchdog

@@ -1,0 +1,87 @@
+# mlse_tile through placement, and its abstract and timing views
+
+TILE_BUILD     := build/mlse_tile
+TILE_NUM_CORES := 6
+TILE_CONFIG    := flow/mlse_tile/config.mk
+TILE_SDC       := constraints/mlse_tile.func.sdc
+TILE_PLACED_ODB := $(TILE_BUILD)/3_place.odb
+TILE_VIEWS     := $(TILE_BUILD)/views/mlse_tile.lef $(TILE_BUILD)/views/mlse_tile_ss.lib \
+                  $(TILE_BUILD)/views/mlse_tile_ff.lib
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets
+# DONT_USE_CELLS itself, so the full list goes on the command line.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(abspath $(TILE_BUILD)/orfs) \
+  NUM_CORES=$(TILE_NUM_CORES) DONT_USE_CELLS="$(TILE_DONT_USE)"
+TILE_RESULTS = $(TILE_BUILD)/orfs/results/asap7/mlse_tile/base
+TILE_OPENROAD = openroad -exit -no_init -threads $(TILE_NUM_CORES)
+TILE_TIME = /usr/bin/time -a -f 'elapsed %e s, peak %M KB'
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-regions tile-place tile-views
+tile-synth: $(TILE_BUILD)/synth/1_synth.odb
+tile-floorplan: $(TILE_BUILD)/2_1_floorplan.odb
+tile-pdn: $(TILE_BUILD)/2_2_pdn.odb
+tile-scan: $(TILE_BUILD)/2_3_scan.odb
+tile-regions: $(TILE_BUILD)/2_4_regions.odb
+tile-place: $(TILE_PLACED_ODB)
+tile-views: $(TILE_VIEWS)
+
+# content stamps
+# A stage reruns when the content of its own files changes, because file
+# dates say nothing in a fresh checkout. Its stamp holds their checksums and
+# is rewritten only when they differ.
+.PHONY: tile-stamps-force
+$(TILE_BUILD)/stamps/%.sha: tile-stamps-force
+	@mkdir -p $(@D)
+	@sha256sum $(TILE_STAMP_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TILE_BUILD)/stamps/synth.sha: TILE_STAMP_FILES = flow/mlse_tile.mk $(TILE_CONFIG) $(TILE_SDC) \
+  $$($(TILE_ORFS) print-VERILOG_FILES | sed 's|^VERILOG_FILES:||; s|$(CURDIR)/||g')
+$(TILE_BUILD)/stamps/floorplan.sha: TILE_STAMP_FILES = flow/mlse_tile/floorplan.tcl flow/common/outline.tcl
+$(TILE_BUILD)/stamps/pdn.sha: TILE_STAMP_FILES = flow/mlse_tile/pdn.tcl
+$(TILE_BUILD)/stamps/scan.sha: TILE_STAMP_FILES = flow/common/scan_swap.tcl
+$(TILE_BUILD)/stamps/regions.sha: TILE_STAMP_FILES = flow/mlse_tile/regions.tcl
+$(TILE_BUILD)/stamps/place.sha: TILE_STAMP_FILES = flow/mlse_tile/place.tcl flow/mlse_tile/picture.py $(TILE_SDC)
+$(TILE_BUILD)/stamps/views.sha: TILE_STAMP_FILES = flow/mlse_tile/views.tcl flow/mlse_tile/views.sdc
+
+# synthesis
+$(TILE_BUILD)/synth/1_synth.odb: $(TILE_BUILD)/stamps/synth.sha
+	rm -rf $(TILE_BUILD)/orfs $(TILE_BUILD)/synth
+	mkdir -p $(TILE_BUILD)/synth $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	$(TILE_TIME) -o $(TILE_BUILD)/logs/1_synth.log $(TILE_ORFS) synth > $(TILE_BUILD)/logs/1_synth.log 2>&1
+	$(TILE_ORFS) vars > /dev/null
+	cp $(TILE_BUILD)/orfs/objects/asap7/mlse_tile/base/vars.tcl $(TILE_BUILD)/vars.tcl
+	cp $(TILE_BUILD)/orfs/reports/asap7/mlse_tile/base/synth_stat.txt $(TILE_BUILD)/reports/synth_stat.txt
+	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_BUILD)/synth/1_synth.v
+	cp $(TILE_RESULTS)/1_synth.odb $@
+
+# physical stages
+$(TILE_BUILD)/2_1_floorplan.odb: $(TILE_BUILD)/synth/1_synth.odb $(TILE_BUILD)/stamps/floorplan.sha
+	$(TILE_TIME) -o $(TILE_BUILD)/logs/2_1_floorplan.log $(TILE_OPENROAD) flow/mlse_tile/floorplan.tcl \
+	  > $(TILE_BUILD)/logs/2_1_floorplan.log 2>&1
+
+$(TILE_BUILD)/2_2_pdn.odb: $(TILE_BUILD)/2_1_floorplan.odb $(TILE_BUILD)/stamps/pdn.sha
+	$(TILE_TIME) -o $(TILE_BUILD)/logs/2_2_pdn.log $(TILE_OPENROAD) flow/mlse_tile/pdn.tcl \
+	  > $(TILE_BUILD)/logs/2_2_pdn.log 2>&1
+
+$(TILE_BUILD)/2_3_scan.odb: $(TILE_BUILD)/2_2_pdn.odb $(TILE_BUILD)/stamps/scan.sha
+	SCAN_INPUT_DB=$(TILE_BUILD)/2_2_pdn.odb SCAN_OUTPUT_DB=$@ \
+	  $(TILE_TIME) -o $(TILE_BUILD)/logs/2_3_scan.log $(TILE_OPENROAD) flow/common/scan_swap.tcl \
+	  > $(TILE_BUILD)/logs/2_3_scan.log 2>&1
+
+$(TILE_BUILD)/2_4_regions.odb: $(TILE_BUILD)/2_3_scan.odb $(TILE_BUILD)/stamps/regions.sha
+	$(TILE_TIME) -o $(TILE_BUILD)/logs/2_4_regions.log $(TILE_OPENROAD) flow/mlse_tile/regions.tcl \
+	  > $(TILE_BUILD)/logs/2_4_regions.log 2>&1
+
+$(TILE_PLACED_ODB): $(TILE_BUILD)/2_4_regions.odb $(TILE_BUILD)/stamps/place.sha
+	$(TILE_TIME) -o $(TILE_BUILD)/logs/3_place.log $(TILE_OPENROAD) flow/mlse_tile/place.tcl \
+	  > $(TILE_BUILD)/logs/3_place.log 2>&1
+
+# views, one corner a session
+$(TILE_VIEWS) &: $(TILE_PLACED_ODB) $(TILE_BUILD)/stamps/views.sha
+	VIEWS_CORNER=ss $(TILE_TIME) -o $(TILE_BUILD)/logs/4_views_ss.log $(TILE_OPENROAD) \
+	  flow/mlse_tile/views.tcl > $(TILE_BUILD)/logs/4_views_ss.log 2>&1
+	VIEWS_CORNER=ff $(TILE_TIME) -o $(TILE_BUILD)/logs/4_views_ff.log $(TILE_OPENROAD) \
+	  flow/mlse_tile/views.tcl > $(TILE_BUILD)/logs/4_views_ff.log 2>&1

@@ -1,0 +1,50 @@
+# mlse_tile supply grid
+
+source build/mlse_tile/vars.tcl
+read_db build/mlse_tile/2_1_floorplan.odb
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps
+# The M5 straps are the tile's supply pins, and the top reaches them with via
+# stacks from above. Three VDD and VSS pairs at a 10.8 um pitch keep the rail
+# drop between straps near 1 mV at 2.3 W/mm2, against the tile's 0.4% (2.8 mV
+# at 0.7 V). Straps are 0.216 um wide, centred on M5 tracks at 2.700 um and
+# 8.076 um in each pitch, which floorplan.tcl keeps free of signal pins.
+define_pdn_grid -name tile -voltage_domains CORE -pins M5
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 5.160 -pitch 10.8 -offset 2.700 \
+  -starts_with POWER
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+pdngen
+
+# Supply pins only on the M5 straps. pdngen also puts pin shapes where the
+# M1 and M2 rails meet the east and west edges, which the top never uses.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set straps {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m5} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  foreach strap $straps {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m5 {*}$strap
+    $bpin setPlacementStatus FIRM
+  }
+  puts "$net_name: [llength $straps] M5 strap pins"
+}
+
+write_db build/mlse_tile/2_2_pdn.odb
