@@ -329,9 +329,12 @@ halves of the handshake are held in reset while either domain is. So:
 * A ``pclk`` reset alone clears the APB slave. While its synchronized reset is
   active, ``pready`` is low, so a transfer that overlaps it waits and then
   completes normally. The core keeps running with its registers unchanged.
-  A write whose handshake was cut by the reset may or may not have been
-  performed, and is never performed twice.
-* No transfer is repeated or lost across a reset of either domain: after both
+  A write whose handshake was cut by the reset is performed once: a transfer
+  that resumes after the reset ends with ``pslverr`` 0 and is not launched
+  again.
+* No transfer is repeated or lost across a reset of either domain. A
+  core-register write that ends with ``pslverr`` 0 has been performed exactly
+  once, and one that ends with ``pslverr`` 1 has had no effect. After both
   resets have ended, a core-register access completes normally.
 
 Each reset must be held low for at least 40 ns (four ``pclk`` cycles, 45

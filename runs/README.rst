@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with
+5% derates, 27 ps setup uncertainty and ideal clocks until the clock tree is
+built. Commit is the commit whose files made the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Depth sweep
+     - be6bde4
+     - tile
+     - synthesis, depths 4 to 8
+     -
+     -
+     -
+     -
+     -
+     - 5,113 to 6,706
+     - :doc:`2026-12-23-depth-sweep`
+   * - First-cut outline
+     - be6bde4
+     - tile
+     - placement failed (GPL-0305, DPL-0016)
+     -
+     -
+     -
+     -
+     -
+     - 6,211 in 7,243 of core
+     - :doc:`2026-12-23-depth-sweep`
+   * - Tile placed
+     - b1baac1
+     - tile
+     - detailed placement
+     - +0.6
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 5,468 (56.4%)
+     - :doc:`2026-12-24-tile-placed`
