@@ -353,3 +353,12 @@ four of its own, so with the sixteen tiles' 32 chains the top has 36. Tile
 stitched after placement, so the RTL ties the top's and the tile's own
 ``scan_out`` bits to 0. In mode ``shift``, ``scan_en`` and ``test_mode`` are
 1 and the clock gates pass the clock.
+
+Chains are stitched by location after global placement
+(``flow/common/scan_stitch.tcl``). A chain never changes clock, so no lockup
+latch is needed: the top's chains 0 to 2 hold its ``core_clk`` flops and
+chain 3 its ``pclk`` flops, and a tile's chain 0 holds its west half and
+chain 1 its east half. ASAP7's scan flops have only an inverted output, so a
+chain of ``n`` flops gives its input back after ``n`` cycles, inverted when
+``n`` is odd. A synchronizer's first stage always sits just ahead of its
+second stage, so no chain ends on one.
