@@ -1,12 +1,18 @@
-# mlse_tile through placement, and its abstract and timing views
+# mlse_tile to GDS, and its abstract and timing views
 
 TILE_BUILD     := build/mlse_tile
 TILE_NUM_CORES := 6
 TILE_CONFIG    := flow/mlse_tile/config.mk
 TILE_SDC       := constraints/mlse_tile.func.sdc
 TILE_PLACED_ODB := $(TILE_BUILD)/3_place.odb
+TILE_CTS_ODB   := $(TILE_BUILD)/4_cts.odb
+TILE_ROUTED_ODB := $(TILE_BUILD)/5_route.odb
+TILE_FINAL     := $(TILE_BUILD)/final
+TILE_FINAL_FILES := $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.def $(TILE_FINAL)/6_final.v \
+                  $(TILE_FINAL)/6_final.spef $(TILE_FINAL)/6_final.gds
 TILE_VIEWS     := $(TILE_BUILD)/views/mlse_tile.lef $(TILE_BUILD)/views/mlse_tile_ss.lib \
-                  $(TILE_BUILD)/views/mlse_tile_ff.lib
+                  $(TILE_BUILD)/views/mlse_tile_tt.lib $(TILE_BUILD)/views/mlse_tile_ff.lib
+TILE_PLACED_VIEWS := $(subst /views/,/views_placed/,$(TILE_VIEWS))
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets
 # DONT_USE_CELLS itself, so the full list goes on the command line.
@@ -18,14 +24,19 @@ TILE_RESULTS = $(TILE_BUILD)/orfs/results/asap7/mlse_tile/base
 TILE_OPENROAD = openroad -exit -no_init -threads $(TILE_NUM_CORES)
 TILE_TIME = /usr/bin/time -a -f 'elapsed %e s, peak %M KB'
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-regions tile-place tile-views
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-regions tile-place tile-cts tile-route \
+  tile-final tile-views tile-views-placed
 tile-synth: $(TILE_BUILD)/synth/1_synth.odb
 tile-floorplan: $(TILE_BUILD)/2_1_floorplan.odb
 tile-pdn: $(TILE_BUILD)/2_2_pdn.odb
 tile-scan: $(TILE_BUILD)/2_3_scan.odb
 tile-regions: $(TILE_BUILD)/2_4_regions.odb
 tile-place: $(TILE_PLACED_ODB)
+tile-cts: $(TILE_CTS_ODB)
+tile-route: $(TILE_ROUTED_ODB)
+tile-final: $(TILE_FINAL_FILES)
 tile-views: $(TILE_VIEWS)
+tile-views-placed: $(TILE_PLACED_VIEWS)
 
 # content stamps
 # A stage reruns when the content of its own files changes, because file
@@ -43,7 +54,11 @@ $(TILE_BUILD)/stamps/floorplan.sha: TILE_STAMP_FILES = flow/mlse_tile/floorplan.
 $(TILE_BUILD)/stamps/pdn.sha: TILE_STAMP_FILES = flow/mlse_tile/pdn.tcl
 $(TILE_BUILD)/stamps/scan.sha: TILE_STAMP_FILES = flow/common/scan_swap.tcl
 $(TILE_BUILD)/stamps/regions.sha: TILE_STAMP_FILES = flow/mlse_tile/regions.tcl
-$(TILE_BUILD)/stamps/place.sha: TILE_STAMP_FILES = flow/mlse_tile/place.tcl flow/mlse_tile/picture.py $(TILE_SDC)
+$(TILE_BUILD)/stamps/place.sha: TILE_STAMP_FILES = flow/mlse_tile/place.tcl flow/mlse_tile/columns.tcl \
+  flow/common/scan_stitch.tcl flow/mlse_tile/picture.py $(TILE_SDC)
+$(TILE_BUILD)/stamps/cts.sha: TILE_STAMP_FILES = flow/mlse_tile/cts.tcl flow/mlse_tile/columns.tcl $(TILE_SDC)
+$(TILE_BUILD)/stamps/route.sha: TILE_STAMP_FILES = flow/mlse_tile/route.tcl flow/mlse_tile/columns.tcl $(TILE_SDC)
+$(TILE_BUILD)/stamps/final.sha: TILE_STAMP_FILES = flow/mlse_tile/final.tcl $(TILE_SDC)
 $(TILE_BUILD)/stamps/views.sha: TILE_STAMP_FILES = flow/mlse_tile/views.tcl flow/mlse_tile/views.sdc
 
 # synthesis
@@ -79,9 +94,32 @@ $(TILE_PLACED_ODB): $(TILE_BUILD)/2_4_regions.odb $(TILE_BUILD)/stamps/place.sha
 	$(TILE_TIME) -o $(TILE_BUILD)/logs/3_place.log $(TILE_OPENROAD) flow/mlse_tile/place.tcl \
 	  > $(TILE_BUILD)/logs/3_place.log 2>&1
 
-# views, one corner a session
-$(TILE_VIEWS) &: $(TILE_PLACED_ODB) $(TILE_BUILD)/stamps/views.sha
-	VIEWS_CORNER=ss $(TILE_TIME) -o $(TILE_BUILD)/logs/4_views_ss.log $(TILE_OPENROAD) \
-	  flow/mlse_tile/views.tcl > $(TILE_BUILD)/logs/4_views_ss.log 2>&1
-	VIEWS_CORNER=ff $(TILE_TIME) -o $(TILE_BUILD)/logs/4_views_ff.log $(TILE_OPENROAD) \
-	  flow/mlse_tile/views.tcl > $(TILE_BUILD)/logs/4_views_ff.log 2>&1
+# clock tree, routing and final views
+$(TILE_CTS_ODB): $(TILE_PLACED_ODB) $(TILE_BUILD)/stamps/cts.sha
+	$(TILE_TIME) -o $(TILE_BUILD)/logs/4_cts.log $(TILE_OPENROAD) flow/mlse_tile/cts.tcl \
+	  > $(TILE_BUILD)/logs/4_cts.log 2>&1
+
+# The detailed router runs on 8 threads, which route.tcl sets itself.
+$(TILE_ROUTED_ODB): $(TILE_CTS_ODB) $(TILE_BUILD)/stamps/route.sha
+	$(TILE_TIME) -o $(TILE_BUILD)/logs/5_route.log $(TILE_OPENROAD) flow/mlse_tile/route.tcl \
+	  > $(TILE_BUILD)/logs/5_route.log 2>&1
+
+$(TILE_FINAL_FILES) &: $(TILE_ROUTED_ODB) $(TILE_BUILD)/stamps/final.sha
+	$(TILE_TIME) -o $(TILE_BUILD)/logs/6_final.log $(TILE_OPENROAD) flow/mlse_tile/final.tcl \
+	  > $(TILE_BUILD)/logs/6_final.log 2>&1
+
+# views of the routed tile, one corner a session
+$(TILE_VIEWS) &: $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.spef $(TILE_BUILD)/stamps/views.sha
+	VIEWS_CORNER=ss $(TILE_TIME) -o $(TILE_BUILD)/logs/7_views_ss.log $(TILE_OPENROAD) \
+	  flow/mlse_tile/views.tcl > $(TILE_BUILD)/logs/7_views_ss.log 2>&1
+	VIEWS_CORNER=ff $(TILE_TIME) -o $(TILE_BUILD)/logs/7_views_ff.log $(TILE_OPENROAD) \
+	  flow/mlse_tile/views.tcl > $(TILE_BUILD)/logs/7_views_ff.log 2>&1
+	VIEWS_CORNER=tt $(TILE_TIME) -o $(TILE_BUILD)/logs/7_views_tt.log $(TILE_OPENROAD) \
+	  flow/mlse_tile/views.tcl > $(TILE_BUILD)/logs/7_views_tt.log 2>&1
+
+# early views of the placed tile, for the top's synthesis and early checks
+$(TILE_PLACED_VIEWS) &: $(TILE_PLACED_ODB) $(TILE_BUILD)/stamps/views.sha
+	for corner in ss tt ff; do \
+	  VIEWS_STAGE=placed VIEWS_CORNER=$$corner $(TILE_TIME) -o $(TILE_BUILD)/logs/4_views_$$corner.log \
+	    $(TILE_OPENROAD) flow/mlse_tile/views.tcl > $(TILE_BUILD)/logs/4_views_$$corner.log 2>&1 || exit 1; \
+	done

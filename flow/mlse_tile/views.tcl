@@ -1,30 +1,42 @@
 # mlse_tile abstract and timing views
 
-# One corner a session, named by VIEWS_CORNER (ss or ff). With both corners
-# loaded the fast view takes the slow clock-to-output.
+# One corner a session, named by VIEWS_CORNER (ss, tt or ff). With several
+# corners loaded the fast view takes the slow clock-to-output.
 set corner $::env(VIEWS_CORNER)
-set corner_libs [dict get {ss WC_LIB_FILES ff BC_LIB_FILES} $corner]
+set corner_libs [dict get {ss WC_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_LIB_FILES} $corner]
+
+# The routed tile by default. VIEWS_STAGE=placed writes early views from the
+# placed database, with estimated wires and ideal clocks, for the top's
+# synthesis and early constraint checks before the tile is routed.
+set stage routed
+if {[info exists ::env(VIEWS_STAGE)]} {
+  set stage $::env(VIEWS_STAGE)
+}
+set views_dir [dict get {routed build/mlse_tile/views placed build/mlse_tile/views_placed} $stage]
 
 source build/mlse_tile/vars.tcl
 source $::env(PLATFORM_TCL)
 foreach lib $::env($corner_libs) {
   read_liberty $lib
 }
-set source build/mlse_tile/3_place.odb
-if {[info exists ::env(VIEWS_SOURCE)]} {
-  set source $::env(VIEWS_SOURCE)
+if {$stage eq "routed"} {
+  read_db build/mlse_tile/final/6_final.odb
+  read_spef build/mlse_tile/final/6_final.spef
+  read_sdc flow/mlse_tile/views.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_db build/mlse_tile/3_place.odb
+  read_sdc flow/mlse_tile/views.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
 }
-read_db $source
-read_sdc flow/mlse_tile/views.sdc
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
 
-file mkdir build/mlse_tile/views
+file mkdir $views_dir
 write_timing_model -library_name mlse_tile_$corner -cell_name mlse_tile \
-  build/mlse_tile/views/mlse_tile_$corner.lib
+  $views_dir/mlse_tile_$corner.lib
 
 # M1 to M5 are blocked over the whole tile, so the top routes across it on M6
 # and above only.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers build/mlse_tile/views/mlse_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/mlse_tile.lef
 }

@@ -1,0 +1,59 @@
+# Rowanberry-MLSE build
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+PYTHON ?= python3
+
+include flow/mlse_tile.mk
+include flow/mlse_top.mk
+
+.PHONY: all test ci model-test lookahead-test reset-test scan-test-tile check-placed check-placed-top signoff-early \
+  top-place-early bench mutants clean
+
+# Before the tile is routed, the top is synthesized and placed on the placed
+# tile's early views.
+EARLY_VIEWS := build/mlse_tile/views_placed
+
+# every result from committed files
+all: tile-place tile-views top-place
+
+# the README's test command, as CI runs it
+test: ci
+
+ci: model-test lookahead-test reset-test bench mutants tile-place check-placed scan-test-tile signoff-early top-place-early check-placed-top
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+lookahead-test:
+	bash tests/lookahead/run.sh
+
+reset-test:
+	bash tests/reset_x/run.sh
+
+bench:
+	signoff run signoff/mlse_tile.toml --only lock,design,bench --out build/signoff/ci_tile -j 8
+	signoff run signoff/mlse_top.toml --only lock,design,bench --out build/signoff/ci_top -j 8
+
+mutants:
+	signoff run signoff/mlse_top.toml --only coverage,mutants --out build/signoff/ci_mutants -j 8
+
+check-placed: tile-place
+	openroad -exit -no_init flow/mlse_tile/check_placed.tcl
+
+scan-test-tile: tile-place
+	bash tests/scan/run.sh mlse_tile $(TILE_PLACED_ODB)
+
+signoff-early: tile-views-placed
+	$(MAKE) top-synth TOP_TILE_VIEWS=$(EARLY_VIEWS)
+	signoff run signoff/mlse_tile.toml --early $(TILE_PLACED_ODB) --out build/signoff/early_tile -j 8
+	signoff run signoff/mlse_top.toml -D tile_views=$(EARLY_VIEWS) --early $(TOP_SYNTH_NETLIST) \
+	  --out build/signoff/early_top -j 8
+
+top-place-early: tile-views-placed
+	$(MAKE) top-place TOP_TILE_VIEWS=$(EARLY_VIEWS)
+
+check-placed-top: top-place-early
+	openroad -exit -no_init flow/mlse_top/check_placed.tcl
+
+clean:
+	rm -rf build/*

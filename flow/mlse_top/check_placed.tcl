@@ -1,0 +1,357 @@
+# mlse_top placed-database check against the floorplan and scan targets
+
+set database build/mlse_top/3_place.odb
+if {[info exists ::env(CHECK_PLACED_ODB)]} {
+  set database $::env(CHECK_PLACED_ODB)
+}
+read_db $database
+source flow/common/outline.tcl
+set block [ord::get_db_block]
+set failures 0
+
+# A miss listed in signoff/pending as check_placed_top_ITEM is reported as
+# open and does not fail the check.
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^check_placed_top_(\S+)} $line -> item]} {
+      lappend pending $item
+    }
+  }
+  close $file
+}
+
+proc result {item passed figure} {
+  global failures pending
+  if {$passed} {
+    puts [format "PASS %-16s %s" $item $figure]
+  } elseif {$item in $pending} {
+    puts [format "OPEN %-16s %s" $item $figure]
+  } else {
+    puts [format "FAIL %-16s %s" $item $figure]
+    incr failures
+  }
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc on_grid {value step} {
+  set steps [expr {$value / $step}]
+  return [expr {abs($steps - round($steps)) < 1e-6}]
+}
+
+# outline
+set die [$block getDieArea]
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+set aspect [expr {$width / $height}]
+result outline [expr {[$die xMin] == 0 && [$die yMin] == 0 \
+  && abs($width - $die_width) < 1e-6 && abs($height - $die_height) < 1e-6}] \
+  [format "%.3f x %.3f um" $width $height]
+result aspect [expr {abs($aspect - 2.5) <= 0.05}] [format "%.3f:1, long side east-west" $aspect]
+
+# tile row
+# Tile k stands at x = west_end + k tile_pitch, y = south_strip, in R0. Its x
+# origin is on the 0.432 um grid of sites, M3 and M5 tracks, and its y origin
+# on a pair of rows, so that its rails keep the top's VDD and VSS order.
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mlse_tile"} {
+    regexp {\[(\d+)\\?\]} [$inst getName] -> index
+    dict set tiles $index $inst
+  }
+}
+set misplaced {}
+set off_grid {}
+foreach index [lsort -integer [dict keys $tiles]] {
+  set inst [dict get $tiles $index]
+  lassign [$inst getOrigin] x y
+  set x [microns $x]
+  set y [microns $y]
+  if {abs($x - ($west_end + $tile_pitch * $index)) > 1e-6 || abs($y - $south_strip) > 1e-6 \
+    || [$inst getOrient] ne "R0" || ![$inst isFixed]} {
+    lappend misplaced "tile $index at ($x, $y) [$inst getOrient] [$inst getPlacementStatus]"
+  }
+  if {![on_grid $x 0.432] || ![on_grid $y 0.54]} {
+    lappend off_grid "tile $index"
+  }
+}
+result tiles [expr {[dict size $tiles] == 16 && ![llength $misplaced]}] \
+  "[dict size $tiles] tiles, [llength $misplaced] off their place [lrange $misplaced 0 2]"
+result tile_grid [expr {![llength $off_grid]}] "[llength $off_grid] origins off the 0.432 x 0.54 um grid"
+
+# channels and pitch
+set widest 0.0
+set pitches {}
+for {set index 1} {$index < [dict size $tiles]} {incr index} {
+  set west [[dict get $tiles [expr {$index - 1}]] getBBox]
+  set east [[dict get $tiles $index] getBBox]
+  set widest [expr {max($widest, [microns [expr {[$east xMin] - [$west xMax]}]])}]
+  lappend pitches [microns [expr {[$east xMin] - [$west xMin]}]]
+}
+set pitch_error [tcl::mathfunc::max {*}[lmap pitch $pitches {expr {abs($pitch - $tile_pitch)}}]]
+result pitch [expr {$pitch_error < 1e-6 && [on_grid $tile_pitch 0.432]}] \
+  "[format %.3f $tile_pitch] um, largest error [format %.3f $pitch_error] um"
+result channels [expr {$widest > 0 && $widest <= 12.0}] [format "widest %.2f um, at most 12" $widest]
+
+# keep-outs
+# No row and no cell may come within 0.54 um of a tile's sides or 1.08 um of
+# its north and south edges.
+set halos {}
+foreach inst [dict values $tiles] {
+  set box [$inst getBBox]
+  lappend halos [list [expr {[$box xMin] - 540}] [expr {[$box yMin] - 1080}] \
+    [expr {[$box xMax] + 540}] [expr {[$box yMax] + 1080}]]
+}
+proc intrudes {box} {
+  global halos
+  foreach halo $halos {
+    lassign $halo x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set rows_in 0
+foreach row [$block getRows] {
+  incr rows_in [intrudes [$row getBBox]]
+}
+set cells_in 0
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {![$inst isPlaced]} {
+    incr unplaced
+    continue
+  }
+  incr cells_in [intrudes [$inst getBBox]]
+}
+result keep_outs [expr {$rows_in == 0 && $cells_in == 0}] "$rows_in rows and $cells_in cells inside a tile's keep-out"
+result placed [expr {$unplaced == 0}] "$unplaced cells unplaced"
+
+# pin sides
+# Symbols north and decisions south, each in order west to east; txb_in
+# west, txb_out east; APB, clocks, resets and scan east.
+proc pin_box {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set bpin [lindex [$bterm getBPins] 0]
+  if {$bpin eq ""} {
+    return {}
+  }
+  set box [lindex [$bpin getBoxes] 0]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+}
+proc side_of {box} {
+  global die
+  lassign $box x0 y0 x1 y1
+  if {$y1 == [$die yMax]} { return north }
+  if {$y0 == [$die yMin]} { return south }
+  if {$x0 == [$die xMin]} { return west }
+  if {$x1 == [$die xMax]} { return east }
+  return inside
+}
+set wrong_side {}
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  switch -regexp -- $name {
+    {^sym_}    { set wanted north }
+    {^dec_}    { set wanted south }
+    {^txb_in}  { set wanted west }
+    default    { set wanted east }
+  }
+  set box [pin_box $name]
+  if {![llength $box] || [side_of $box] ne $wanted} {
+    lappend wrong_side $name
+    continue
+  }
+  if {[[[ord::get_db_tech] findLayer [lindex $box 4]] getRoutingLevel] > 7} {
+    lappend high_pins $name
+  }
+}
+result pin_sides [expr {![llength $wrong_side]}] "[llength $wrong_side] pins off their edge [lrange $wrong_side 0 4]"
+
+proc centre_x {name} {
+  lassign [pin_box $name] x0 y0 x1
+  return [expr {($x0 + $x1) / 2}]
+}
+set out_of_order {}
+for {set bit 1} {$bit < 672} {incr bit} {
+  if {[centre_x "sym_data\[$bit\]"] <= [centre_x "sym_data\[[expr {$bit - 1}]\]"]} {
+    lappend out_of_order "sym_data\[$bit\]"
+  }
+}
+for {set bit 1} {$bit < 192} {incr bit} {
+  if {[centre_x "dec_data\[$bit\]"] <= [centre_x "dec_data\[[expr {$bit - 1}]\]"]} {
+    lappend out_of_order "dec_data\[$bit\]"
+  }
+}
+# Symbol i and its decision lie over and under tile i/6.
+for {set symbol 0} {$symbol < 96} {incr symbol} {
+  set box [[dict get $tiles [expr {$symbol / 6}]] getBBox]
+  foreach name [list "sym_data\[[expr {7 * $symbol}]\]" "sym_data\[[expr {7 * $symbol + 6}]\]" \
+    "dec_data\[[expr {2 * $symbol}]\]" "dec_data\[[expr {2 * $symbol + 1}]\]"] {
+    set x [centre_x $name]
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      lappend out_of_order "$name off its tile"
+    }
+  }
+}
+result pin_order [expr {![llength $out_of_order]}] \
+  "[llength $out_of_order] symbol or decision pins out of order [lrange $out_of_order 0 2]"
+
+# routing layers
+# Signals and pins up to M7, the supply mesh up to M9, the tiles up to M5.
+set high_signal 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+      incr high_signal
+    }
+  }
+}
+set mesh_layers {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict incr mesh_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+set tile_high 0
+set tile_master [[ord::get_db] findMaster mlse_tile]
+foreach box [$tile_master getObstructions] {
+  if {[[$box getTechLayer] getRoutingLevel] > 5} { incr tile_high }
+}
+foreach mterm [$tile_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getRoutingLevel] > 5} { incr tile_high }
+    }
+  }
+}
+set mesh_ok [expr {[dict exists $mesh_layers M8] && [dict exists $mesh_layers M9] \
+  && ![dict exists $mesh_layers Pad]}]
+result routing_layers [expr {$high_signal == 0 && ![llength $high_pins] && $mesh_ok && $tile_high == 0}] \
+  "$high_signal signal shapes and [llength $high_pins] pins above M7, supply on [lsort [dict keys $mesh_layers]],\
+ $tile_high tile shapes above M5"
+
+# scan flops
+set plain {}
+set scan 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL)} $master]} {
+    lappend plain [$inst getName]
+  } elseif {[regexp {^SDF[HL]} $master]} {
+    incr scan
+  }
+}
+result scan_flops [expr {![llength $plain] && $scan > 0}] \
+  "$scan scan flops, [llength $plain] plain flops or latches [lrange $plain 0 2]"
+
+# scan chains
+# Each of the top's chains runs from scan_in[i] through SI and QN of its flops,
+# with buffers between, to scan_out[i], on one clock, and every top flop is on
+# exactly one.
+proc next_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend loads {*}[next_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads $bterm
+    }
+  }
+  return $loads
+}
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV|ICG)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set input [expr {[regexp {^ICG} [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+# The constraints time chain 3 on pclk and the others on core_clk.
+set chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 pclk}
+set on_chain [dict create]
+set broken {}
+set lengths {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set ended ""
+  while {$net ne "NULL" && $length <= $scan} {
+    set targets {}
+    foreach load [next_loads $net] {
+      if {[string match *dbBTerm $load]} {
+        if {[string match scan_out* [$load getName]]} { lappend targets $load }
+      } elseif {[[$load getMTerm] getName] eq "SI"} {
+        lappend targets $load
+      }
+    }
+    if {[llength $targets] != 1} {
+      set ended "[llength $targets] scan loads after $length flops"
+      break
+    }
+    set target [lindex $targets 0]
+    if {[string match *dbBTerm $target]} {
+      set ended [$target getName]
+      break
+    }
+    set inst [$target getInst]
+    if {[clock_root $inst] ne [dict get $chain_clocks $chain]} {
+      set ended "[$inst getName] on [clock_root $inst]"
+      break
+    }
+    dict incr on_chain [$inst getName]
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  lappend lengths $length
+  if {$ended ne "scan_out\[$chain\]"} {
+    lappend broken "chain $chain: $ended"
+  }
+}
+set twice [llength [lsearch -all -inline [dict values $on_chain] {[2-9]}]]
+set missing [expr {$scan - [dict size $on_chain]}]
+result scan_chains [expr {![llength $broken] && $twice == 0 && $missing == 0}] \
+  "lengths [join $lengths /], $missing flops on no chain, $twice on two [lrange $broken 0 1]"
+
+if {$failures} {
+  puts "check_placed: $failures failed"
+  exit 1
+}
+puts "check_placed: all passed"
