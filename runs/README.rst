@@ -52,3 +52,14 @@ built. Commit is the commit whose files made the figures.
      - not run
      - 5,468 (56.4%)
      - :doc:`2026-12-24-tile-placed`
+   * - Top placed
+     - c48f319
+     - top
+     - detailed placement, on placed-tile views
+     - -9.8
+     - -12.2
+     - +7.0 (placed, ideal)
+     - not run
+     - not run
+     - 17,794 cells of its own
+     - :doc:`2026-12-24-top-placed`

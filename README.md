@@ -9,7 +9,7 @@ tap by sign-sign LMS, picks the detector with a hitless handover, and carries
 a 392-bit transmit pass-through. It is hardened on ASAP7 in two levels,
 `mlse_tile` (placed 16 times) and `mlse_top`.
 
-![Placed tile, slice columns coloured](runs/mlse_tile_placed.png)
+![Placed top: sixteen tiles in one row under the north strip](runs/mlse_top_placed.png)
 
 ## Status
 
@@ -26,8 +26,11 @@ at each level are the next work. The design is **not signed off**.
 | Look-ahead depth | 4 to 8 | 4 | [depth sweep](runs/2026-12-23-depth-sweep.rst), be6bde4 |
 | Tile cells | about 28,000 planned, at most 56,000 | 41,117 placed | [tile placed](runs/2026-12-24-tile-placed.rst), b1baac1 |
 | Tile setup slack at SS, placed, ideal clocks | -45 ps or better at this stage | +0.6 ps | [tile placed](runs/2026-12-24-tile-placed.rst), b1baac1 |
+| Top setup slack at SS, placed, ideal clocks | -45 ps or better at this stage | -9.8 ps (TNS -12.2 ps) | [top placed](runs/2026-12-24-top-placed.rst), c48f319 |
+| Outline | about 2.5:1, long side east-west | 717.98 x 288.36 um, 2.49:1 | `flow/common/outline.tcl`, b1baac1 |
+| Channels between tiles | at most 12 um | 6.48 um | `flow/mlse_top/check_placed.tcl`, c48f319 |
 | Tile utilization | 58% | 56.4% placed | [tile placed](runs/2026-12-24-tile-placed.rst), b1baac1 |
-| SLVT share | at most 35% per level | tile 25.2% | [tile placed](runs/2026-12-24-tile-placed.rst), b1baac1 |
+| SLVT share | at most 35% per level | tile 25.2%, top 9.4% | tile b1baac1, top c48f319 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 100% | `signoff --only mutants`, b6484e2 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | `signoff --only coverage`, b6484e2 |
 | Setup and hold with parasitics, IR drop, DRC, LVS | see `signoff/*.limits.toml` | not run yet | |
