@@ -6,6 +6,7 @@ TILE_CONFIG    := flow/mlse_tile/config.mk
 TILE_SDC       := constraints/mlse_tile.func.sdc
 TILE_PLACED_ODB := $(TILE_BUILD)/3_place.odb
 TILE_CTS_ODB   := $(TILE_BUILD)/4_cts.odb
+TILE_DETAILED_ODB := $(TILE_BUILD)/5_2_route.odb
 TILE_ROUTED_ODB := $(TILE_BUILD)/5_route.odb
 TILE_FINAL     := $(TILE_BUILD)/final
 TILE_FINAL_FILES := $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.def $(TILE_FINAL)/6_final.v \
@@ -58,7 +59,9 @@ $(TILE_BUILD)/stamps/place.sha: TILE_STAMP_FILES = flow/mlse_tile/place.tcl flow
   flow/common/scan_stitch.tcl flow/mlse_tile/picture.py $(TILE_SDC)
 $(TILE_BUILD)/stamps/cts.sha: TILE_STAMP_FILES = flow/mlse_tile/cts.tcl flow/mlse_tile/columns.tcl $(TILE_SDC)
 $(TILE_BUILD)/stamps/route.sha: TILE_STAMP_FILES = flow/mlse_tile/route.tcl flow/mlse_tile/columns.tcl $(TILE_SDC)
-$(TILE_BUILD)/stamps/final.sha: TILE_STAMP_FILES = flow/mlse_tile/final.tcl $(TILE_SDC)
+$(TILE_BUILD)/stamps/post_route.sha: TILE_STAMP_FILES = flow/mlse_tile/post_route.tcl flow/mlse_tile/columns.tcl \
+  $(TILE_SDC)
+$(TILE_BUILD)/stamps/final.sha: TILE_STAMP_FILES = flow/mlse_tile/final.tcl flow/mlse_tile/routed_picture.py $(TILE_SDC)
 $(TILE_BUILD)/stamps/views.sha: TILE_STAMP_FILES = flow/mlse_tile/views.tcl flow/mlse_tile/views.sdc
 
 # synthesis
@@ -99,10 +102,14 @@ $(TILE_CTS_ODB): $(TILE_PLACED_ODB) $(TILE_BUILD)/stamps/cts.sha
 	$(TILE_TIME) -o $(TILE_BUILD)/logs/4_cts.log $(TILE_OPENROAD) flow/mlse_tile/cts.tcl \
 	  > $(TILE_BUILD)/logs/4_cts.log 2>&1
 
-# The detailed router runs on 8 threads, which route.tcl sets itself.
-$(TILE_ROUTED_ODB): $(TILE_CTS_ODB) $(TILE_BUILD)/stamps/route.sha
+# The detailed router runs on 8 threads, which the scripts set themselves.
+$(TILE_DETAILED_ODB) $(TILE_BUILD)/5_2_route.spef &: $(TILE_CTS_ODB) $(TILE_BUILD)/stamps/route.sha
 	$(TILE_TIME) -o $(TILE_BUILD)/logs/5_route.log $(TILE_OPENROAD) flow/mlse_tile/route.tcl \
 	  > $(TILE_BUILD)/logs/5_route.log 2>&1
+
+$(TILE_ROUTED_ODB): $(TILE_DETAILED_ODB) $(TILE_BUILD)/5_2_route.spef $(TILE_BUILD)/stamps/post_route.sha
+	$(TILE_TIME) -o $(TILE_BUILD)/logs/5_3_post_route.log $(TILE_OPENROAD) flow/mlse_tile/post_route.tcl \
+	  > $(TILE_BUILD)/logs/5_3_post_route.log 2>&1
 
 $(TILE_FINAL_FILES) &: $(TILE_ROUTED_ODB) $(TILE_BUILD)/stamps/final.sha
 	$(TILE_TIME) -o $(TILE_BUILD)/logs/6_final.log $(TILE_OPENROAD) flow/mlse_tile/final.tcl \

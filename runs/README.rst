@@ -63,3 +63,14 @@ built. Commit is the commit whose files made the figures.
      - not run
      - 17,794 cells of its own
      - :doc:`2026-12-24-top-placed`
+   * - Tile routed, first whole run
+     - c48f319 and the first back-end scripts
+     - tile
+     - GDS, whole ``signoff`` run
+     - -102.9
+     - -2,183
+     - +0.7 (FF)
+     - 0
+     - 0
+     - 5,531 (57.7%)
+     - :doc:`2026-12-24-tile-routed`

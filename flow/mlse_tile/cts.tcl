@@ -1,0 +1,159 @@
+# mlse_tile clock tree and timing repair
+
+source build/mlse_tile/vars.tcl
+source $::env(PLATFORM_TCL)
+define_corners WC BC
+foreach corner {WC BC} {
+  foreach lib $::env(${corner}_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db build/mlse_tile/3_place.odb
+read_sdc constraints/mlse_tile.func.sdc
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+source flow/mlse_tile/columns.tcl
+set block [ord::get_db_block]
+set reports build/mlse_tile/reports
+
+# scan enable tree
+# Repair in placement left the flops' SE pins on a few buffers of up to 93
+# loads and 226 ps of slew, which missed the 450 ps scan_en budget by 33 ps
+# at global route. The flops get a tree of our own instead, built by
+# location: a BUFx6f for each 8.1 um band of a quarter of the width, fed by a
+# BUFx12f for each 32.4 um band of the whole width. The clock gates see the
+# clock about 180 ps ahead of their flops, so their SE pins stay on the port
+# buffer's output, where repair gives them a short branch.
+proc add_buffer {block master name x y input} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_y]
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+set port_buffer [[lindex [$enable_net getITerms] 0] getInst]
+set enable_root [[$port_buffer findITerm Y] getNet]
+set old_tree {}
+set nets [list $enable_root]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend old_tree [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+# remove_buffers with no names would strip every buffer, the clock's too.
+if {[llength $old_tree]} {
+  remove_buffers {*}$old_tree
+}
+
+set core [$block getCoreArea]
+set core_width [ord::dbu_to_microns [$core dx]]
+set leaf_width [expr {$core_width / 4}]
+set leaf_height 8.1
+set band_height 32.4
+set leaves [dict create]
+foreach iterm [$enable_root getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend leaves [list [expr {int($x / $leaf_width)}] [expr {int($y / $leaf_height)}]] \
+    [list $iterm $x $y]
+}
+set db [ord::get_db]
+set bands [dict create]
+dict for {key pins} $leaves {
+  lassign $key column row
+  set band [expr {int($row * $leaf_height / $band_height)}]
+  if {![dict exists $bands $band]} {
+    dict set bands $band [add_buffer $block [$db findMaster BUFx12f_ASAP7_75t_L] \
+      scan_enable_band_$band [expr {$core_width / 2}] \
+      [expr {($band + 0.5) * $band_height}] $enable_root]
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / [llength $pins]}]
+  set leaf_net [add_buffer $block [$db findMaster BUFx6f_ASAP7_75t_L] \
+    scan_enable_leaf_${column}_$row $x $y [dict get $bands $band]]
+  foreach pin $pins {
+    set iterm [lindex $pin 0]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+}
+puts "scan enable tree: [llength $old_tree] buffers removed, [dict size $bands] bands and\
+  [dict size $leaves] leaves built"
+
+# clock wires
+# The platform estimates every clock wire at 51 ohm/um, a lower-metal figure.
+# The tree routes on M4 and M5 at about 20 ohm/um, and the tree builder sizes
+# its buffers from this estimate.
+set_wire_rc -clock -layers {M4 M5}
+
+# tree
+# The twelve ICGx1 gates stay as the RTL instantiates them and each gets a
+# subtree, which the tree builder balances against the free branch with the
+# port registers. The gates stand in groups within a few um of each other,
+# and the builder's default of 50 um for clustering them put three gates 84 um
+# apart on one wire, so the groups are clustered within 10 um. Dummy loads
+# are left out, since they changed neither skew nor hold and cost about 200
+# cells.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -dont_use_dummy_load \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -macro_clustering_max_diameter 10
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The builder leaves a few clock wires of 80 um or more along the narrow
+# columns, whose sinks see up to 89 ps of slew at TT against the kit's 60 ps.
+# Every clock wire over 75 um gets a buffer.
+repair_clock_nets -max_wire_length 75
+settle_columns $block
+detailed_placement
+estimate_parasitics -placement
+
+report_cts -out_file $reports/4_cts_tree.rpt
+
+# constraints against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/mlse_tile.func.sdc
+
+# repair
+# Setup is closed at WC. Hold is repaired at both corners with 10 ps of
+# margin, because flat timing of the top and extracted parasitics read hold
+# inside a tile a few ps worse than this estimate.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin 10
+
+# legalization
+settle_columns $block
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db build/mlse_tile/4_cts.odb
+
+# reports
+set report $reports/4_cts.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} \
+  -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
