@@ -99,7 +99,9 @@ whose cover has not run yet says so.
      - medium
      - 0.4% in a tile and 1.6% in the top, bumps about 40 um apart per rail,
        source points the size of a bump.
-     - ``signoff`` ir at both levels; open until both levels are routed.
+     - ``signoff`` ir at both levels. The routed tile drops 0.58% on VSS
+       and 0.53% on VDD against its 0.4% (``runs/2026-12-24-tile-routed.rst``,
+       open in ``signoff/pending``); the top is not routed yet.
    * - R10
      - A tile pitch of 35.64 um put every other tile's pins and straps 24 nm
        off the top's tracks.

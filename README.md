@@ -14,9 +14,12 @@ a 392-bit transmit pass-through. It is hardened on ASAP7 in two levels,
 ## Status
 
 The RTL, the reference model and the testbench are complete at the chosen
-look-ahead depth of 4. Both levels are placed at 903.5 ps. Nothing is routed
-or signed off yet: the clock trees, routing, GDS and the full `signoff` run
-at each level are the next work. The design is **not signed off**.
+look-ahead depth of 4. Both levels are placed at 903.5 ps. The tile has been
+routed to GDS once and run through the whole `signoff`: DRC, LVS, routing,
+equivalence and gate-level simulation pass, while setup at SS (-102.9 ps),
+slew, IR drop (0.58% against 0.4%) and the tile-level control mutants miss
+([tile routed](runs/2026-12-24-tile-routed.rst)). The top has no clock tree
+or routing yet. The RTL is not frozen. The design is **not signed off**.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -33,7 +36,10 @@ at each level are the next work. The design is **not signed off**.
 | SLVT share | at most 35% per level | tile 25.2%, top 9.4% | tile b1baac1, top c48f319 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 100% | `signoff --only mutants`, b6484e2 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.2% branches | `signoff --only coverage`, b6484e2 |
-| Setup and hold with parasitics, IR drop, DRC, LVS | see `signoff/*.limits.toml` | not run yet | |
+| Tile setup and hold with parasitics, routed | 0 ps or better at SS and FF | setup -102.9 ps at SS, hold +0.7 ps at FF | [tile routed](runs/2026-12-24-tile-routed.rst) |
+| Tile static IR drop | at most 0.4% | 0.58% | [tile routed](runs/2026-12-24-tile-routed.rst) |
+| Tile DRC and LVS | clean | clean | [tile routed](runs/2026-12-24-tile-routed.rst) |
+| Top with parasitics, IR drop, DRC, LVS | see `signoff/*.limits.toml` | not run yet | |
 
 What is open is listed in `signoff/pending` and `tb/pending` where the
 `signoff` command runs, and in [runs/](runs/README.rst).
