@@ -7,32 +7,8 @@ if {[info exists ::env(CHECK_PLACED_ODB)]} {
 source flow/common/outline.tcl
 read_db $database
 set block [ord::get_db_block]
-set failures 0
-
-# A miss listed in signoff/pending as check_placed_ITEM is reported as open
-# and does not fail the check.
-set pending {}
-if {[file exists signoff/pending]} {
-  set file [open signoff/pending]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^check_placed_(\S+)} $line -> item]} {
-      lappend pending $item
-    }
-  }
-  close $file
-}
-
-proc result {item passed figure} {
-  global failures pending
-  if {$passed} {
-    puts [format "PASS %-20s %s" $item $figure]
-  } elseif {$item in $pending} {
-    puts [format "OPEN %-20s %s" $item $figure]
-  } else {
-    puts [format "FAIL %-20s %s" $item $figure]
-    incr failures
-  }
-}
+set check_prefix check_placed_
+source flow/common/check_result.tcl
 
 proc on_grid {value step} {
   set steps [expr {$value / $step}]

@@ -7,32 +7,8 @@ if {[info exists ::env(CHECK_PLACED_ODB)]} {
 read_db $database
 source flow/common/outline.tcl
 set block [ord::get_db_block]
-set failures 0
-
-# A miss listed in signoff/pending as check_placed_top_ITEM is reported as
-# open and does not fail the check.
-set pending {}
-if {[file exists signoff/pending]} {
-  set file [open signoff/pending]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^check_placed_top_(\S+)} $line -> item]} {
-      lappend pending $item
-    }
-  }
-  close $file
-}
-
-proc result {item passed figure} {
-  global failures pending
-  if {$passed} {
-    puts [format "PASS %-16s %s" $item $figure]
-  } elseif {$item in $pending} {
-    puts [format "OPEN %-16s %s" $item $figure]
-  } else {
-    puts [format "FAIL %-16s %s" $item $figure]
-    incr failures
-  }
-}
+set check_prefix check_placed_top_
+source flow/common/check_result.tcl
 
 proc microns {value} {
   return [ord::dbu_to_microns $value]
