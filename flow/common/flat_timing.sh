@@ -173,6 +173,15 @@ for name in "${sessions[@]}"; do
     fail "$name: no count of unclocked registers and loops"
   fi
 
+  if slews=$(integers "$result" slew_violations); then
+    if ((slews != 0)); then
+      read -r slew limit pin <<< "$(value "$result" slew_worst)"
+      fail "$name: $slews pins over their slew limit, worst $slew ps (limit $limit) at $pin (see $session/slew.rpt)"
+    fi
+  else
+    fail "$name: no count of slew violations"
+  fi
+
   for check in setup hold; do
     wns=$(value "$result" ${check}_wns_ps)
     if [[ -z $wns ]] || awk -v x="$wns" 'BEGIN { exit !(x < 0) }'; then
@@ -205,6 +214,7 @@ for name in "${sessions[@]}"; do
     done
   done
   details+=("$(sed -n 's/^reference_\(\S*\) \(\S*\)$/  port budgets of \1 count from \2/p' "$result")")
+  details+=("  $(value "$result" slew_violations) pins over their slew limit")
   details+=("  $(value "$result" unloaded) drivers reach no load and carry no parasitics")
   details+=("  $(value "$result" clock_gates_held_open) clock-gate enables held at 1 are timed as unknown")
 done

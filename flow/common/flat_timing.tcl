@@ -253,6 +253,31 @@ foreach {side check} {max setup min hold} {
   }
 }
 
+# Slew
+# Every pin that has a limit, the tiles' insides too. The tile's timing view
+# sets no limit on its input ports, so the top alone does not see a slow
+# edge into a tile; the tile's input cells do. report_check_types lists the
+# violators only, one line each.
+report_check_types -max_slew -violators -digits 1 > $out/slew.rpt
+set violations 0
+set worst_slew ""
+set file [open $out/slew.rpt]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+    incr violations
+    if {$worst_slew eq "" || $slew > [lindex $worst_slew 0]} {
+      set worst_slew [list $slew $limit $pin]
+    }
+  } elseif {[string trim $line] ne "" && ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} [string trim $line]]} {
+    error "unread line in the slew report: $line"
+  }
+}
+close $file
+note slew_violations $violations
+if {$violations} {
+  note slew_worst [format "%.1f %.1f %s" {*}$worst_slew]
+}
+
 # Worst path inside a tile
 # The worst path to each tile register is listed, and the first that starts
 # in the same tile is taken. A search from the registers (-from) is avoided,

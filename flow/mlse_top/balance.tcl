@@ -249,15 +249,17 @@ puts $report "constraints read again: [slack_summary]"
 # (previous-cycle register over tile 15 to the warm-up register, 690 um
 # through six RVT BUFx16f). Each round swaps every LVT and RVT cell on the
 # data paths within 10 ps of missing to SLVT, unless that takes the worst
-# hold below zero. Paths into a tile keep 40 ps: the tile's timing view
+# hold below zero. Paths into a tile keep 60 ps: the tile's timing view
 # times its inside without the 5% derates (write_timing_model left a
 # derated view unchanged on a trial), and flat timing read the broadcast of
-# sel_dfe into tile 0 50 ps worse than the top alone.
+# sel_dfe into tile 0 50 ps worse than the top alone. With 40 ps kept, the
+# fourth-pass top read input_data[8] into tile 15 (win_data[78], five
+# BUFx16f of which four RVT) at +45.7 ps alone and -3.9 ps flat.
 set setup_swaps 0
 for {set round 0} {$round < 20} {incr round} {
   set paths {}
   foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max 40 -sort_by_slack] {
+    -slack_max 60 -sort_by_slack] {
     set into_tile [expr {[get_property [get_cells -of_objects [get_property $path endpoint]] ref_name] eq "mlse_tile"}]
     if {[get_property $path slack] < 10 || $into_tile} {
       lappend paths $path
@@ -290,7 +292,7 @@ for {set round 0} {$round < 20} {incr round} {
     incr count
   }
   incr setup_swaps $count
-  puts $report "setup round $round: [llength $paths] endpoints within 10 ps (40 ps into a tile), $count cells to SLVT; [slack_summary]"
+  puts $report "setup round $round: [llength $paths] endpoints within 10 ps (60 ps into a tile), $count cells to SLVT; [slack_summary]"
   flush $report
   if {!$count} break
 }
