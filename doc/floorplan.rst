@@ -102,6 +102,17 @@ about 700 ps at SS, so placement repairs every net to repeaters at most
 the tile's window budget allows. The repeaters stand in the channels, since
 the tiles have no rows, and the wires run on M6 over the tiles.
 
+The reference levels reach the tiles from repeaters in the north strip, one
+net for four tiles. The tile's timing view sets no slew limit on its inputs,
+so the top's own repair left the far tiles of each group with slow edges:
+on the fourth-pass top 115 nets had loads over 300 ps at SS, up to 725 ps
+at ``g_tile[15]`` ``ref_level[111]``, where each drives one of the tile's
+input buffers, which the 320 ps limit holds. Flat timing counts those pins
+(173 over the limit on that top). The hold stage on the routed top
+(``flow/mlse_top/hold_eco.tcl``) gives each such net one SLVT BUFx12f in the
+north strip, halfway between its driver and the slow loads, and routes only
+the touched nets.
+
 Pins
 ----
 

@@ -82,8 +82,8 @@ its own drivers, loads and OCV.
 
 The models are post-processed in two places. The clock insertion delays
 that ``write_timing_model`` gives leave the tiles' own trees out (on the
-final top at SS, 470.8 to 506.0 ps for the rising edge of ``core_clk``,
-against 699.1 to 802.1 ps with them), so both bounds of each
+final top at SS, 471.2 to 506.4 ps for the rising edge of ``core_clk``,
+against 699.5 to 802.5 ps with them), so both bounds of each
 clock's ``min_clock_tree_path`` and ``max_clock_tree_path`` are written
 again from ``report_clock_latency -include_internal_latency``. The supply
 pins, which the tool writes as inputs, are written as ``pg_pin`` groups with
@@ -109,13 +109,13 @@ no other file:
    * - top
      - core_clk
      - ``input_data[666]$_DFF_P_/CLK``, both modes
-     - 763.3
-     - 510.0
+     - 764.0
+     - 510.5
    * - top
      - pclk
-     - ``u_apb_slave.prdata[21]$_SDFFCE_PP0P_/CLK``, both modes
-     - 164.0
-     - 98.8
+     - ``u_apb_slave.prdata[10]$_DFFE_PP_/CLK``, both modes
+     - 162.6
+     - 97.7
    * - tile
      - core_clk
      - ``ref_level_q[117]$_DFF_P_/CLK``, func
@@ -128,13 +128,13 @@ no other file:
      - 178.7
 
 Read on the routed top's netlist and SPEF at SS, the routed functional SDC
-gives the same worst setup (+10.2 ps) and hold (+3.0 ps) as the flow's own
-final report and the top's ``signoff`` run.
+gives the same worst setup (+10.1 ps) and hold (+4.0 ps) as the top's
+``signoff`` run.
 
-All figures in these notes come from the views of the fourth pass, unless a
+All figures in these notes come from the views of the fifth pass, unless a
 run is named: the tile of commit fc9d55b, signed off, and the final top built
-by the scripts of commit ff19436 (a clock repeater stage and the Vt balance on
-the routed database of the top of commit 1a8e55e), not signed off. They were
+by the scripts of commit b68ee2c (the hold stage on the balanced routed
+top), not signed off. They were
 written and checked by ``make views`` with its scripts as first committed.
 
 Outline and pins
@@ -235,17 +235,17 @@ supply grid. The static drop at sign-off is measured with these sources.
 The block's 2% static drop is shared out as 0.4% inside a tile and 1.6% in
 the top, measured from the bumps. The chip's own drop to the bumps is outside
 that budget. With each tile's current drawn along its straps, the top reads
-1.06% on VDD and 0.63% on VSS on the final top of ff19436
+1.06% on VDD and 0.63% on VSS on the final top of b68ee2c
 (``flow/mlse_top/ir_check.tcl``, run record Top static drop with the tiles'
 current along their straps). That analysis takes the top's own cells at
-36.96 mW, from the power table of the final top's ``signoff`` run. At the
+37.04 mW, from the power table of the final top's ``signoff`` run. At the
 tiles' straps it reads 0.56% on VDD and 0.53% on VSS, so with the tile's own
 0.330% (fc9d55b, against its 0.4%) the two levels add up to about 0.9% at a
 tile's cells. The sign-off tool's own figure for the top is still open
 (`Open items`_).
 
 The block draws 335.4 mW at TT (0.7 V) on the testbench's workload, in the
-``signoff`` run of the final top of ff19436. The top's own cells draw
+``signoff`` run of the final top of b68ee2c. The top's own cells draw
 37.0 mW of it and each tile 18.65 mW, the figure of the tile's own run. That
 workload hands over between the detectors twenty times. A tile on a steady
 detector draws 29.20 mW with the trellis selected and 5.56 mW with the DFE
@@ -273,8 +273,8 @@ pclk        fall    121.3 to 176.1        78.5 to 128.0
 ==========  ======  ====================  ====================
 
 The project's own clock report of the same top, with the 5% derates, reads
-775.8 to 845.6 ps at the top's registers and 812.5 to 841.1 ps at the tiles'
-registers at SS (``flow/common/clock_report.tcl``, final top of ff19436).
+776.2 to 846.0 ps at the top's registers and 813.0 to 841.5 ps at the tiles'
+registers at SS (``flow/common/clock_report.tcl``, final top of b68ee2c).
 
 The chip's clock tree must treat ``core_clk`` and ``pclk`` of each block as
 sinks with these insertion delays, so that the block's port registers see
@@ -433,7 +433,8 @@ The lengths are from the scan reports of the fourth pass
 traced in the hand-off netlist of the second pass. On the fourth pass the
 shift through all 36 chains (60,044 flops, 2,016 shift cycles,
 ``tests/scan/run.sh``) passed on the netlists of the final top of ff19436
-and the tile, as it did on the top of 1a8e55e.
+and the tile, as it did on the top of 1a8e55e, and again on the final top
+of b68ee2c.
 
 Eight lanes
 -----------
@@ -493,7 +494,7 @@ netlist and agree to 0.00 ps. The clock-to-output table is the output
 driver's own table, shifted by the path's delay and indexed by the outside
 load alone, so it leaves out the driver's delay into its own wire inside the
 block: the model reads up to 2.1 ps early at SS and 1.9 ps at FF on the top,
-1.2 ps on the tile (final top of ff19436, tile fc9d55b). 5 ps keeps that
+1.2 ps on the tile (final top of b68ee2c, tile fc9d55b). 5 ps keeps that
 inside the budget with room for a longer output wire, and is below the 8 ps
 hold uncertainty. The check fails on bad views, as recorded in the run record
 Hand-off views.
@@ -501,15 +502,15 @@ Hand-off views.
 Open items
 ----------
 
-These are the items of the fourth pass. The tile (commit fc9d55b) ended
+These are the items of the fifth pass. The tile (commit fc9d55b) ended
 ``SIGNOFF PASS`` in a whole ``signoff`` run and has no open item: setup
 +12.1 ps at SS, hold +2.4 ps at SS and +2.1 ps at FF, port-register skew
 35.0 ps, clock-pin slew 51.4 ps at TT, static drop 0.330% and 18.65 mW. The
-final top (scripts of ff19436) ends its ``signoff`` run ``SIGNOFF OPEN``.
-It meets setup at every corner in both modes (+10.2 ps at SS), hold at SS
-and TT (+3.0 ps at SS), port-register skew and the clock-pin slew at every
-corner, DRC (0 violations), LVS and routing. It is not signed off on these
-items:
+final top (scripts of b68ee2c) ends its ``signoff`` run ``SIGNOFF OPEN``.
+It meets setup at every corner in both modes (+10.1 ps at SS), hold at every
+corner (+4.0 ps at SS, +4.1 ps at FF), port-register skew (35.2 ps at FF)
+and the clock-pin slew at every corner, the electrical limits, DRC
+(0 violations), LVS and routing. It is not signed off on these items:
 
 .. list-table::
    :header-rows: 1
@@ -518,20 +519,6 @@ items:
    * - Item
      - Figure
      - What it means for integration
-   * - Top hold at FF
-     - -11.7 ps on 3 endpoints, both modes
-     - Scan-chain steps between the top's own registers in the north strip
-       over tile 10, the worst from ``input_valid`` to the scan input of
-       ``previous_data[459]``. They matter to the scan shift at the fast
-       corner and to no port. The late clock leaf that cost
-       ``sym_data[458]`` to ``[461]`` 13.2 ps of hold on the top of 1a8e55e
-       is repaired, so the input budgets above stand as given.
-   * - Slew at SS, top
-     - 1 pin over 320 ps, 368 ps at SS (363 ps at TT, 361 ps at FF)
-     - The last hop of one pass-through bit into its second stage
-       (``u_passthrough.data_out[370]``). Inside the top: the paths through
-       it meet setup and hold, and nothing at the ports changes when it is
-       fixed.
    * - Static drop, top
      - 4.29% (VDD) and 3.57% (VSS) at the tiles' nodes against 1.6%
      - The sign-off tool puts each tile's current at its centre line. The
@@ -539,13 +526,20 @@ items:
        and 0.63% on the final top (TT power, ideal bumps), which the open
        item lists as the stand-in. With the tile's 0.330% the block stays
        inside its 2%.
+   * - Slew inside the tiles, flat timing
+     - 6 input buffers of tiles 0 and 15 over 320 ps at SS, worst 386 ps
+       (3 at FF)
+     - The tile's timing view sets no slew limit on its inputs, so the top
+       alone does not see them. They sit behind reference-level wires of 273
+       to 348 ps at the tiles' pins; the paths through them meet setup and
+       hold in flat timing, and nothing at the block's ports depends on
+       them.
 
-The port-register clock skew at FF, open on the top of 1a8e55e (58.7 ps
-against 45.2 ps on ``sym_data[452]`` to ``[461]`` and ``sym_valid``), passes
-on the final top.
+The hold misses at FF and the slew pin of the fourth-pass top (scripts of
+ff19436) pass on this top.
 
 The hand-off views and their check ran on copies of the final folders of the
-tile of fc9d55b and the top of ff19436 and of the tile's views
+tile of fc9d55b and the top of b68ee2c and of the tile's views
 (``build/handoff_src``), with ``make views`` pointed at them through the
 ``HANDOFF_*`` variables. Their databases, GDS and tile views are by checksum
 those that each level's ``signoff`` run read. Every item of the check passed.

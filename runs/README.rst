@@ -228,3 +228,14 @@ built. Commit is the commit whose files made the figures.
      - 0 router violations, deck 0
      - 29,054 cells of the top's own
      - :doc:`2026-12-25-fourth-pass`
+   * - Top routed, fifth pass (hold buffers and slew repeaters, 60 ps into tiles)
+     - b68ee2c
+     - top
+     - GDS, whole ``signoff`` run (OPEN on the tool's drop item alone, recorded); flat timing FAIL on 6 slew pins inside tiles
+     - +10.1
+     - 0.0
+     - +4.0 (SS), +4.1 (FF)
+     - 0
+     - 0 router violations, deck 0
+     - 29,183 cells of the top's own
+     - :doc:`2026-12-25-fifth-pass`
