@@ -168,16 +168,56 @@ foreach inst $new_cells {
 }
 close $file
 
-# The touched nets' wires go, and the router routes them alone
+# The touched nets' wires go, and the router routes them alone. So do those
+# of a net whose pin stopped an earlier run of this stage in the router
+# (DRT-1231, below).
+foreach name {{previous_data[108]$_DFF_P_/SI}} {
+  lappend touched [[sta::sta_to_db_pin [get_pins $name]] getNet]
+}
 foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
+
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that this stage did not touch: previous_data[108]/SI, 5 um from the
+# nearest new cell, on the first run of this stage, 41 minutes in. The
+# pin's net then loses its wires too, and the router runs again, at most
+# three times. The pin is read from the router's messages, which are kept
+# in a file of their own.
 # Pinned, so that the routed result repeats.
 set_thread_count 12
-detailed_route -output_drc $reports/5_6_slew_drc.rpt -droute_end_iter 64 -verbose 1
+set log $reports/5_6_slew_route.log
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeFileBegin $log
+  set failed [catch {detailed_route -output_drc $reports/5_6_slew_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set pin ""
+  if {[file exists $log]} {
+    set stream [open $log]
+    foreach line [split [read $stream] \n] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+    }
+    close $stream
+  }
+  if {$attempt >= 3 || $pin eq ""} {
+    error "detailed_route: $message"
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [sta::sta_to_db_pin [get_pins [string map {\\ {}} $pin]]]
+  }
+  set net [$iterm getNet]
+  puts "slew eco: DRT-1231 at $pin, wires of [$net getName] destroyed, route again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R \
   FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
