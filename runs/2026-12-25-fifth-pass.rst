@@ -118,3 +118,23 @@ tiles' centre and still drives up to 110 um, and inside a tile the wire from
 the pin to its input buffer adds up to 51 ps of edge. Flat timing therefore
 ends ``FLAT TIMING FAIL`` on this top. 149 tile pins read over 250 ps at
 SS, each with 139 ps of setup or more.
+
+Slew stage into the tiles
+-------------------------
+
+``flow/mlse_top/slew_eco.tcl`` (``make top-slew``, ``5_6_slew.odb``) reads
+the hold stage's routed top on a fresh extraction and holds tile input pins
+to 250 ps and other pins to 300 ps at SS, with one SLVT BUFx12f at the slow
+loads' centre (halfway along the wire for a single load) where they keep
+60 ps of setup. On the top of b68ee2c it took 94 nets (largest move 6.7 um).
+Its first run (scripts of d03f14c) stopped 41 minutes into detailed routing:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin previous_data\[108\]$_DFF_P_/SI does not have access point
+
+The flop stands 5 um from the nearest new cell, on a net the stage had not
+touched. The stage now also destroys that net's wires, and on DRT-1231
+destroys the named pin's net and routes again (29594f8). Until it has routed
+clean, the final files are built from the hold stage's database, as judged
+above.

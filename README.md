@@ -58,8 +58,10 @@ setup at SS; the path into tile 15 that read -3.9 ps on the fourth pass
 reads +20.9 ps) but **fails** on slew: flat timing now counts pins inside the
 tiles, and six input buffers of tiles 0 and 15 see 324 to 386 ps at SS
 behind reference-level wires of 273 to 348 ps at the tiles' pins (three at
-FF). A further stage (`flow/mlse_top/slew_eco.tcl`) holds the tiles' input
-pins to 250 ps; its result is in the run table when it has run.
+FF). A further stage (`flow/mlse_top/slew_eco.tcl`, `make top-slew`) holds
+the tiles' input pins to 250 ps; its first run stopped in the detailed
+router (DRT-1231 on a net it had not touched), so it stays outside the chain
+that builds the final files until it has routed clean.
 
 `make -k signoff` from a clean checkout has not been run to completion. The
 stage times give about 9 hours on the critical path (the tile to its
@@ -139,7 +141,7 @@ rebuilds both levels to GDS, with the tile's Vt-swap and slew-split stage
 and the top's stages on its routed database (the eco stage: slew, slow
 clock leaves and hold in both modes, then a new detailed route; the clock
 repeater stage; the Vt balance of the clock and of setup and hold; the hold
-stage; the slew stage into the tiles),
+stage),
 runs `signoff` on the tile and then the top, and runs the project's own checks: the final-database checks
 (`flow/*/check_final.tcl`), the clock tree figures
 (`flow/common/clock_report.tcl`), scan shift through every chain and the
