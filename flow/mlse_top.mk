@@ -146,13 +146,11 @@ $(TOP_HOLD_ODB): $(TOP_BALANCED_ODB) $(TOP_BUILD)/stamps/hold.sha
 	  > $(TOP_BUILD)/logs/5_5_hold.log 2>&1
 
 # repeaters on slow wires into the tiles, routed alone
-# Not yet in the final files' chain: its first run stopped in the router on
-# DRT-1231, and it has not routed clean since (runs/2026-12-25-fifth-pass.rst).
 $(TOP_SLEW_ODB): $(TOP_HOLD_ODB) $(TOP_BUILD)/stamps/slew.sha
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/5_6_slew.log $(TOP_OPENROAD) flow/mlse_top/slew_eco.tcl \
 	  > $(TOP_BUILD)/logs/5_6_slew.log 2>&1
 
-$(TOP_FINAL_FILES) &: $(TOP_HOLD_ODB) $(TOP_BUILD)/stamps/final.sha
+$(TOP_FINAL_FILES) &: $(TOP_SLEW_ODB) $(TOP_BUILD)/stamps/final.sha
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/6_final.log $(TOP_OPENROAD) flow/mlse_top/final.tcl \
 	  > $(TOP_BUILD)/logs/6_final.log 2>&1
 
