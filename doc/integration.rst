@@ -538,6 +538,13 @@ and the clock-pin slew at every corner, the electrical limits, DRC
 The hold misses at FF and the slew pin of the fourth-pass top (scripts of
 ff19436) pass on this top.
 
+The final top of 5d58536 adds a slew stage into the tiles on top of b68ee2c
+(94 repeaters in the north strip). Its ``signoff`` run ends the same way
+(setup +9.4 ps at SS, hold +3.5 ps at FF, port skew 35.0 ps at FF,
+335.5 mW), and flat timing finds one tile input buffer over the slew limit
+(322.9 ps at SS in tile 1, where b68ee2c had six, up to 386 ps). The views
+above were not rebuilt from it.
+
 The hand-off views and their check ran on copies of the final folders of the
 tile of fc9d55b and the top of b68ee2c and of the tile's views
 (``build/handoff_src``), with ``make views`` pointed at them through the

@@ -135,6 +135,50 @@ Its first run (scripts of d03f14c) stopped 41 minutes into detailed routing:
 
 The flop stands 5 um from the nearest new cell, on a net the stage had not
 touched. The stage now also destroys that net's wires, and on DRT-1231
-destroys the named pin's net and routes again (29594f8). Until it has routed
-clean, the final files are built from the hold stage's database, as judged
-above.
+destroys the named pin's net and routes again (29594f8). Its second run
+routed the 94 nets with 0 violations and no DRT-1231 (detailed route 39
+minutes on 12 threads, stage 42 minutes), and the final files are built from
+it again (5d58536).
+
+``signoff`` on that final top (scripts of 5d58536, ``--record``) again ends
+``SIGNOFF OPEN`` on the tool's drop item alone:
+
+=======================================  ================  ================
+Top, ``signoff``                         Hold stage        Slew stage
+                                         (b68ee2c)         (5d58536)
+=======================================  ================  ================
+Setup SS / TT / FF, func (ps)            +10.1 / +138.5    +9.4 / +138.4
+                                         / +208.5          / +209.0
+Setup SS, shift (ps)                     +89.6             +82.4
+Hold SS / TT / FF, both modes (ps)       +4.0 / +8.8       +4.0 / +8.5
+                                         / +4.1            / +3.5
+Port-register skew SS / TT / FF (ps)     32.7 / 34.3       32.3 / 34.1
+                                         / 35.2            / 35.0
+Clock-pin slew at TT (ps)                38.4              38.5
+Slew, worst pin at SS (ps)               312.3             297.3
+Static drop (tool item), VDD / VSS       4.29% / 3.57%     4.29% / 3.57%
+DRC, LVS, routing                        pass              pass
+Own cells, SLVT share                    29,183, 10.9%     29,277, 11.2%
+Power (workload, TT)                     335.4 mW          335.5 mW
+Verdict                                  OPEN (drop, tool  OPEN (drop, tool
+                                         item only)        item only)
+=======================================  ================  ================
+
+Flat timing of the final netlists (top 5d58536, tile fc9d55b) meets setup
+and hold in every session (setup +9.4 ps at SS, into tile 15 +19.9 ps; hold
++4.0 ps at SS and +1.8 ps at FF) and passes at FF, but one pin inside a tile
+is still over the slew limit at SS, in both modes:
+
+.. code-block:: text
+
+   fail: func_ss: 1 pins over their slew limit, worst 322.9 ps (limit 320.0) at g_tile[1].u_tile/input23/A
+
+It is the input buffer of ``ref_level[118]`` in tile 1, whose pin read under
+250 ps when the stage chose its nets (only tile 0's pin of that net was
+over, at 251.7 ps) and came out slower once rerouted. Flat timing therefore
+still ends ``FLAT TIMING FAIL``. The other own checks on these netlists pass:
+check_final (SLVT 11.2% of 29,277 cells), the clock report (top registers
+776.8 to 846.2 ps at SS), scan shift through all 36 chains (60,044 flops,
+1,168 s), the four-state reset and the bench's handover run on the netlists
+(FIGURE lines as on RTL). The hand-off views were not rebuilt from this top
+(they are those of b68ee2c, read back 60/60).

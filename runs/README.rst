@@ -239,3 +239,14 @@ built. Commit is the commit whose files made the figures.
      - 0 router violations, deck 0
      - 29,183 cells of the top's own
      - :doc:`2026-12-25-fifth-pass`
+   * - Top routed, fifth pass (slew stage into the tiles)
+     - 5d58536
+     - top
+     - GDS, whole ``signoff`` run (OPEN on the tool's drop item alone, recorded); flat timing FAIL on 1 slew pin inside a tile (322.9 ps)
+     - +9.4
+     - 0.0
+     - +4.0 (SS), +3.5 (FF)
+     - 0
+     - 0 router violations, deck 0
+     - 29,277 cells of the top's own
+     - :doc:`2026-12-25-fifth-pass`
