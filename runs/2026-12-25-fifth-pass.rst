@@ -180,5 +180,6 @@ still ends ``FLAT TIMING FAIL``. The other own checks on these netlists pass:
 check_final (SLVT 11.2% of 29,277 cells), the clock report (top registers
 776.8 to 846.2 ps at SS), scan shift through all 36 chains (60,044 flops,
 1,168 s), the four-state reset and the bench's handover run on the netlists
-(FIGURE lines as on RTL). The hand-off views were not rebuilt from this top
+(FIGURE lines as on RTL), and the own drop analysis reads 1.06% (VDD) and
+0.63% (VSS) against 1.6%. The hand-off views were not rebuilt from this top
 (they are those of b68ee2c, read back 60/60).

@@ -49,8 +49,8 @@ applies each tile's current at the tile's centre line, still so with
 signoff 1.6d, tried again on this top). The project's own analysis with
 each tile's current along its straps (`make ir-check`,
 [record](runs/2026-12-24-top-ir-standin.rst)) stands in for it: 1.06% (VDD)
-and 0.63% (VSS) on the top of b68ee2c against 1.6%, which with the tile's
-0.330% is under 2%.
+and 0.63% (VSS) on the final top (5d58536, as on b68ee2c) against 1.6%,
+which with the tile's 0.330% is under 2%.
 
 The project's own checks on the top's final files (5d58536) and the tile's
 (fc9d55b): check_final, the clock report, scan shift through all 36 chains,
@@ -91,7 +91,7 @@ that such a run may take.
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants`, 39d72ba |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (with the tile bench) | 9acb1c2 |
 | Coverage | 90% lines and branches | 100% and 100% (tile), 99.7% and 99.2% (top) | `signoff --only coverage`, 39d72ba |
-| Top static IR drop | at most 1.6% | tool item (4.29% VDD, 3.57% VSS, current at the tiles' centre line); own analysis 1.06% VDD, 0.63% VSS (b68ee2c) | [IR stand-in](runs/2026-12-24-top-ir-standin.rst), fifth pass, 5d58536 and b68ee2c |
+| Top static IR drop | at most 1.6% | tool item (4.29% VDD, 3.57% VSS, current at the tiles' centre line); own analysis 1.06% VDD, 0.63% VSS | [IR stand-in](runs/2026-12-24-top-ir-standin.rst), fifth pass, 5d58536 |
 | Top DRC, LVS, routing | clean | clean (0 DRC violations), 0 router violations, power 335.5 mW | fifth pass, 5d58536 |
 | Top clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 765 ps, port skew 32.3 / 34.1 / 35.0 ps (SS/TT/FF), slew 38.5 ps | fifth pass, 5d58536 |
 | Top slew | at most 320 ps | 297.3 ps worst at SS in the top alone; flat timing: 1 tile input pin over (322.9 ps) | fifth pass, 5d58536 |
