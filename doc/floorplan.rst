@@ -110,8 +110,17 @@ at ``g_tile[15]`` ``ref_level[111]``, where each drives one of the tile's
 input buffers, which the 320 ps limit holds. Flat timing counts those pins
 (173 over the limit on that top). The hold stage on the routed top
 (``flow/mlse_top/hold_eco.tcl``) gives each such net one SLVT BUFx12f in the
-north strip, halfway between its driver and the slow loads, and routes only
-the touched nets.
+north strip for all of its slow loads and routes only the touched nets.
+
+Inside the tile an input pin drives its input buffer through up to 51 ps
+more of edge, so the stage holds tile pins to 230 ps and other pins to
+290 ps at SS. The repeater drives every load of the net over 200 ps (tile
+pins) or 250 ps (other pins), at their centre, so that the loads left on the
+old wire are the near ones. Rerouting moves the edges of wires that the
+stage did not touch by up to about 35 ps, where the router rips up their
+neighbours, so the stage extracts its routed database and runs again on
+tile pins still over 265 ps, other pins over 305 ps and hold under 1 ps, at
+most three rounds.
 
 Pins
 ----

@@ -20,7 +20,6 @@ TOP_ROUTED_ODB := $(TOP_BUILD)/5_route.odb
 TOP_CLOCK_ODB  := $(TOP_BUILD)/5_3_clock.odb
 TOP_BALANCED_ODB := $(TOP_BUILD)/5_4_balance.odb
 TOP_HOLD_ODB   := $(TOP_BUILD)/5_5_hold.odb
-TOP_SLEW_ODB   := $(TOP_BUILD)/5_6_slew.odb
 TOP_FINAL      := $(TOP_BUILD)/final
 TOP_FINAL_FILES := $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.def $(TOP_FINAL)/6_final.v \
                   $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_final.gds
@@ -40,7 +39,7 @@ TOP_OPENROAD = env MLSE_TOP_BUILD=$(TOP_BUILD) MLSE_TILE_VIEWS=$(TOP_TILE_VIEWS)
 TOP_TIME = /usr/bin/time -a -f 'elapsed %e s, peak %M KB'
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-detail top-route top-balance top-hold \
-  top-slew top-final
+  top-final
 top-synth: $(TOP_SYNTH_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 top-pdn: $(TOP_BUILD)/2_2_pdn.odb
@@ -51,7 +50,6 @@ top-detail: $(TOP_DETAILED_ODB)
 top-route: $(TOP_ROUTED_ODB)
 top-balance: $(TOP_BALANCED_ODB)
 top-hold: $(TOP_HOLD_ODB)
-top-slew: $(TOP_SLEW_ODB)
 top-final: $(TOP_FINAL_FILES)
 
 # content stamps
@@ -80,8 +78,7 @@ $(TOP_BUILD)/stamps/clock_eco.sha: TOP_STAMP_FILES = flow/mlse_top/clock_eco.tcl
   flow/mlse_top/libraries.tcl $(TOP_SDC)
 $(TOP_BUILD)/stamps/balance.sha: TOP_STAMP_FILES = flow/mlse_top/balance.tcl flow/mlse_top/extract.tcl \
   flow/mlse_top/libraries.tcl $(TOP_SDC)
-$(TOP_BUILD)/stamps/hold.sha: TOP_STAMP_FILES = flow/mlse_top/hold_eco.tcl flow/mlse_top/libraries.tcl $(TOP_SDC)
-$(TOP_BUILD)/stamps/slew.sha: TOP_STAMP_FILES = flow/mlse_top/slew_eco.tcl flow/mlse_top/extract.tcl \
+$(TOP_BUILD)/stamps/hold.sha: TOP_STAMP_FILES = flow/mlse_top/hold_eco.tcl flow/mlse_top/extract.tcl \
   flow/mlse_top/libraries.tcl $(TOP_SDC)
 $(TOP_BUILD)/stamps/final.sha: TOP_STAMP_FILES = flow/mlse_top/final.tcl flow/common/routed_picture.py $(TOP_SDC) $(TOP_TILE_GDS)
 
@@ -119,7 +116,7 @@ $(TOP_GRT_ODB): $(TOP_CTS_ODB) $(TOP_BUILD)/stamps/route.sha
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/5_1_grt.log $(TOP_OPENROAD) flow/mlse_top/route.tcl \
 	  > $(TOP_BUILD)/logs/5_1_grt.log 2>&1
 
-# The detailed router runs on 8 threads (12 in the hold and slew stages),
+# The detailed router runs on 8 threads (12 in the hold stage),
 # which the scripts set themselves.
 $(TOP_DETAILED_ODB): $(TOP_GRT_ODB) $(TOP_BUILD)/stamps/detail.sha
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/5_2_route.log $(TOP_OPENROAD) flow/mlse_top/detail_route.tcl \
@@ -140,17 +137,13 @@ $(TOP_BALANCED_ODB): $(TOP_CLOCK_ODB) $(TOP_BUILD)/stamps/balance.sha
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/5_4_balance.log $(TOP_OPENROAD) flow/mlse_top/balance.tcl \
 	  > $(TOP_BUILD)/logs/5_4_balance.log 2>&1
 
-# hold buffers and slew repeaters on the balanced top, routed alone
+# hold buffers and slew repeaters on the balanced top, routed alone, in
+# rounds until the extracted result holds
 $(TOP_HOLD_ODB): $(TOP_BALANCED_ODB) $(TOP_BUILD)/stamps/hold.sha
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/5_5_hold.log $(TOP_OPENROAD) flow/mlse_top/hold_eco.tcl \
 	  > $(TOP_BUILD)/logs/5_5_hold.log 2>&1
 
-# repeaters on slow wires into the tiles, routed alone
-$(TOP_SLEW_ODB): $(TOP_HOLD_ODB) $(TOP_BUILD)/stamps/slew.sha
-	$(TOP_TIME) -o $(TOP_BUILD)/logs/5_6_slew.log $(TOP_OPENROAD) flow/mlse_top/slew_eco.tcl \
-	  > $(TOP_BUILD)/logs/5_6_slew.log 2>&1
-
-$(TOP_FINAL_FILES) &: $(TOP_SLEW_ODB) $(TOP_BUILD)/stamps/final.sha
+$(TOP_FINAL_FILES) &: $(TOP_HOLD_ODB) $(TOP_BUILD)/stamps/final.sha
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/6_final.log $(TOP_OPENROAD) flow/mlse_top/final.tcl \
 	  > $(TOP_BUILD)/logs/6_final.log 2>&1
 

@@ -9,7 +9,7 @@ set started [clock seconds]
 file mkdir $final
 
 read_top_corners
-read_db $build/5_6_slew.odb
+read_db $build/5_5_hold.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
