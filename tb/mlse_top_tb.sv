@@ -626,11 +626,23 @@ module mlse_top_tb;
   endtask
 
   // Tap estimation, and the monitor holding through gaps in valid
+  task automatic check_tap(int channel_tap);
+    logic [31:0] value;
+    int tap;
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(200);
+      read_checked(ADDR_C1);
+    end
+    read_register(ADDR_C1, value);
+    tap = int'($signed(value)) >>> 8;
+    if (tap < channel_tap - 1 || tap > channel_tap + 1)
+      fail($sformatf("c1 settled at %0d on a channel with tap %0d", tap, channel_tap));
+  endtask
+
   task automatic run_monitor();
     logic [31:0] held_value[4];
     logic [31:0] value;
     logic [11:0] held[4] = '{ADDR_C1, ADDR_COUNT, ADDR_STATUS, ADDR_HANDOVERS};
-    int tap;
     int long_window = 2200;
 
     start_run();
@@ -639,24 +651,10 @@ module mlse_top_tb;
     // sign-sign LMS from zero to the channel's tap, on the trellis's decisions
     write_register(ADDR_CTRL, 4 | 1);
     use_channel(16, 5, 3);
-    for (int i = 0; i < 6; i++) begin
-      wait_cycles(200);
-      read_checked(ADDR_C1);
-    end
-    read_register(ADDR_C1, value);
-    tap = int'($signed(value)) >>> 8;
-    if (tap < 4 || tap > 6)
-      fail($sformatf("c1 settled at %0d on a channel with tap 5", tap));
+    check_tap(5);
     use_channel(16, -4, 3);
     quiet_write(ADDR_C1, 0);
-    for (int i = 0; i < 6; i++) begin
-      wait_cycles(200);
-      read_checked(ADDR_C1);
-    end
-    read_register(ADDR_C1, value);
-    tap = int'($signed(value)) >>> 8;
-    if (tap < -5 || tap > -3)
-      fail($sformatf("c1 settled at %0d on a channel with tap -4", tap));
+    check_tap(-4);
     write_register(ADDR_CTRL, 4);
 
     // idle data that would drive c1 and the count if the monitor ran on it
@@ -944,6 +942,20 @@ module mlse_top_tb;
   endtask
 
   // Reset start swept over the cycles of a write's handshake
+  task automatic access_into_core_reset(bit write, logic [11:0] address, logic [31:0] data, int offset);
+    logic [31:0] value;
+    bit error;
+    fork
+      apb_access(write, address, data, value, error);
+      begin
+        @apb_setup;
+        repeat (offset) @(negedge core_clk);
+        core_reset(RESET_NS);
+      end
+    join
+    read_after_reset(address, value);
+  endtask
+
   task automatic run_reset_sweep();
     logic [31:0] value;
     bit error;
@@ -954,30 +966,12 @@ module mlse_top_tb;
     write_register(ADDR_C0, 20);
 
     // core reset, one core cycle further into a write each time
-    for (int offset = 0; offset < 72; offset++) begin
-      fork
-        apb_access(1, ADDR_C0, 32 + offset % 32, value, error);
-        begin
-          @apb_setup;
-          repeat (offset) @(negedge core_clk);
-          core_reset(RESET_NS);
-        end
-      join
-      read_after_reset(ADDR_C0, value);
-    end
+    for (int offset = 0; offset < 72; offset++)
+      access_into_core_reset(1, ADDR_C0, 32 + offset % 32, offset);
 
     // and into a read
-    for (int offset = 0; offset < 72; offset += 3) begin
-      fork
-        apb_access(0, ADDR_C1, 0, value, error);
-        begin
-          @apb_setup;
-          repeat (offset) @(negedge core_clk);
-          core_reset(RESET_NS);
-        end
-      join
-      read_after_reset(ADDR_C1, value);
-    end
+    for (int offset = 0; offset < 72; offset += 3)
+      access_into_core_reset(0, ADDR_C1, 0, offset);
 
     // APB reset alone, then both, half a pclk cycle further each time
     for (int offset = 0; offset < 32; offset++) begin

@@ -1,5 +1,11 @@
 // Self-checking testbench of one mlse_tile, driven at its own ports
+
+// The tile's sign-off configuration compiles this file alone, so the bench
+// package is included here rather than listed beside it.
+`include "tb/mlse_tb_pkg.sv"
+
 module mlse_tile_tb;
+  import mlse_tb_pkg::*;
 
   localparam int LOOKAHEAD = mlse_pkg::LOOKAHEAD;
   localparam int N = 10 + LOOKAHEAD;
@@ -84,23 +90,11 @@ module mlse_tile_tb;
   endfunction
 
   // levels, references and Gray code
-  function automatic int level_value(int index);
-    return 2 * index - 3;
-  endfunction
-
-  function automatic int saturate(int value, int low, int high);
-    if (value < low)
-      return low;
-    if (value > high)
-      return high;
-    return value;
-  endfunction
-
   function automatic logic [127:0] make_table(int c0, int c1);
     logic [127:0] levels;
     for (int a = 0; a < 4; a++)
       for (int b = 0; b < 4; b++)
-        levels[8 * (4 * a + b) +: 8] = 8'(saturate(c0 * level_value(a) + c1 * level_value(b), -128, 127));
+        levels[8 * (4 * a + b) +: 8] = 8'(saturate(c0 * level_of(a) + c1 * level_of(b), -128, 127));
     return levels;
   endfunction
 
