@@ -113,14 +113,16 @@ input buffers, which the 320 ps limit holds. Flat timing counts those pins
 north strip for all of its slow loads and routes only the touched nets.
 
 Inside the tile an input pin drives its input buffer through up to 51 ps
-more of edge, so the stage holds tile pins to 230 ps and other pins to
-290 ps at SS. The repeater drives every load of the net over 200 ps (tile
-pins) or 250 ps (other pins), at their centre, so that the loads left on the
-old wire are the near ones. Rerouting moves the edges of wires that the
-stage did not touch by up to about 35 ps, where the router rips up their
-neighbours, so the stage extracts its routed database and runs again on
-tile pins still over 265 ps, other pins over 305 ps and hold under 1 ps, at
-most three rounds.
+more of edge, and rerouting moves the edges of wires that the stage did
+not touch by up to about 35 ps, where the router rips up their neighbours.
+The stage therefore runs three rounds, each in a session of its own on the
+extracted result of the round before. The first gives repeaters to pins
+over 300 ps, halfway between driver and loads. The second holds tile pins
+to 250 ps, and its repeater drives every load of the net over 200 ps (tile
+pins) or 250 ps (other pins) from their centre, so that the loads left on
+the old wire are the near ones. The third catches what the second round's
+route moved: tile pins over 265 ps, other pins over 305 ps and hold under
+1 ps. 265 ps at the pin and 51 ps inside stays under the 320 ps limit.
 
 Pins
 ----

@@ -138,10 +138,19 @@ $(TOP_BALANCED_ODB): $(TOP_CLOCK_ODB) $(TOP_BUILD)/stamps/balance.sha
 	  > $(TOP_BUILD)/logs/5_4_balance.log 2>&1
 
 # hold buffers and slew repeaters on the balanced top, routed alone, in
-# rounds until the extracted result holds
+# three rounds of one session each. A round that stops in the detailed
+# router on a pin without an access point (DRT-1231) exits with status 3,
+# having listed the pin, and runs again with that pin's net rerouted too.
 $(TOP_HOLD_ODB): $(TOP_BALANCED_ODB) $(TOP_BUILD)/stamps/hold.sha
-	$(TOP_TIME) -o $(TOP_BUILD)/logs/5_5_hold.log $(TOP_OPENROAD) flow/mlse_top/hold_eco.tcl \
-	  > $(TOP_BUILD)/logs/5_5_hold.log 2>&1
+	rm -f $(TOP_BUILD)/reports/5_5_hold_access.txt $(TOP_BUILD)/logs/5_5_hold.log
+	for round in 1 2 3; do for attempt in 1 2 3; do \
+	  status=0; \
+	  HOLD_ROUND=$$round $(TOP_TIME) -o $(TOP_BUILD)/logs/5_5_hold.log $(TOP_OPENROAD) flow/mlse_top/hold_eco.tcl \
+	    >> $(TOP_BUILD)/logs/5_5_hold.log 2>&1 || status=$$?; \
+	  if [ $$status = 0 ]; then break; fi; \
+	  if [ $$status != 3 ] || [ $$attempt = 3 ]; then exit 1; fi; \
+	done; done
+	cp $(TOP_BUILD)/5_5_hold_3.odb $@
 
 $(TOP_FINAL_FILES) &: $(TOP_HOLD_ODB) $(TOP_BUILD)/stamps/final.sha
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/6_final.log $(TOP_OPENROAD) flow/mlse_top/final.tcl \

@@ -16,31 +16,43 @@
 # view sets no limit on them, but inside the tile each drives its input
 # buffer through up to 51 ps more of edge (281 ps at the pin of
 # ref_level[125] gave 332 ps at the buffer). Rerouting moves the slew of
-# wires that this stage did not touch, since the router rips up neighbours
+# wires that a round did not touch, since the router rips up neighbours
 # where new wires cross them: between the hold stage and the slew stage of
 # the fifth pass (5d58536) untouched tile pins moved by -42 to +34 ps
 # (10th to 90th percentile -6 to +6 ps), and the net of ref_level[118],
 # whose one far load got a repeater halfway, rose from 216 to 298 ps at
-# tile 1. Hence:
-# - a round selects tile pins over 230 ps and other pins over 290 ps in
-#   the first round, and over 265 and 305 ps in later ones (265 ps at the
-#   pin and 51 ps inside stays under 320 ps); register inputs under 3 ps of
-#   hold in the first round and under 1 ps in later ones;
-# - a selected net's repeater drives all of its loads over 200 ps (tile
-#   pins) or 250 ps (other pins), so the loads left on the old wire are the
-#   near ones;
-# - after each round's route the database is extracted and read again, and
-#   a further round runs on what is still over, at most three rounds.
+# tile 1. So the stage runs in three rounds, each in a session of its own
+# on the extracted result of the one before, and a round with nothing to do
+# passes its database on:
+#
+# =====  ====  =====================  ======================  ===========
+# Round  Hold  Tile pins over (ps)    Other pins over (ps)    Repeater
+# =====  ====  =====================  ======================  ===========
+# 1      3 ps  300                    300                     halfway
+# 2      1 ps  250                    300                     all loads
+# 3      1 ps  265                    305                     all loads
+# =====  ====  =====================  ======================  ===========
+#
+# With all loads, a net's repeater drives every load over 200 ps (tile pins)
+# or 250 ps (other pins), at their centre, so that the loads left on the old
+# wire are the near ones. 265 ps at a tile pin and 51 ps inside stays under
+# 320 ps. One round with all of the first two rounds' repeaters (260 nets,
+# tile pins over 230 ps) left 165 violations that the router did not
+# resolve in 64 iterations, most within 10 um of a new cell in the north
+# strip.
 
 source [file dirname [info script]]/libraries.tcl
 set root [file normalize [file dirname [info script]]/../..]
 set build $::env(MLSE_TOP_BUILD)
 set reports $build/reports
 set started [clock seconds]
-file delete -force $build/5_5_hold.odb $build/5_5_hold.spef
+set round $::env(HOLD_ROUND)
+set input [expr {$round == 1 ? "$build/5_4_balance" : "$build/5_5_hold_[expr {$round - 1}]"}]
+set output $build/5_5_hold_$round
+file delete -force $output.odb $output.spef
 
 read_top_corners
-read_db $build/5_4_balance.odb
+read_db $input.odb
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 set block [ord::get_db_block]
@@ -49,13 +61,9 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 
 # Parasitics: the balance stage's extraction, whose wires its Vt swaps kept,
-# in the first round; later rounds extract their own routed database in a
-# session of its own, which keeps the router's patches in this one.
-proc read_parasitics {spef} {
-  read_spef -corner WC $spef
-  read_spef -corner BC $spef
-}
-read_parasitics $build/5_4_balance.spef
+# in the first round, and the round before's in the others.
+read_spef -corner WC $input.spef
+read_spef -corner BC $input.spef
 set ::clock_tree_built 1
 read_sdc $root/constraints/mlse_top.func.sdc
 set_propagated_clock [all_clocks]
@@ -108,8 +116,9 @@ proc hold_endpoints {margin} {
 # Pins over the slew limit at SS
 # A clock buffer input over 150 ps gets a repeater, as in the clock
 # repeater stage. A data net with a tile pin over tile_limit or another pin
-# over other_limit gets one repeater for its slow loads (above).
-proc slow_pins {tile_limit other_limit} {
+# over other_limit gets one repeater for its loads over tile_group or
+# other_group.
+proc slow_pins {tile_limit other_limit tile_group other_group} {
   set clock {}
   set data [dict create]
   foreach pin [get_pins -hierarchical *] {
@@ -124,7 +133,7 @@ proc slow_pins {tile_limit other_limit} {
     }
     set tile [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "mlse_tile"}]
     set limit [expr {$tile ? $tile_limit : $other_limit}]
-    set group [expr {$tile ? 200 : 250}]
+    set group [expr {$tile ? $tile_group : $other_group}]
     if {$slew > $group} {
       dict lappend data [get_full_name [get_nets -of_objects $pin]] \
         [list [get_full_name $pin] $slew [expr {$slew > $limit}]]
@@ -190,12 +199,24 @@ proc buffer_loads {names cell prefix share} {
 # The touched nets' wires go, and the router routes them alone. The router
 # can stop with DRT-1231 (a pin without an access point) on a net that the
 # round did not touch: previous_data[108]/SI, 5 um from the nearest new
-# cell, in the fifth pass's slew stage, 41 minutes in. The pin's net then
-# loses its wires too, and the router runs again, at most three times. The
-# pin is read from the router's messages, which are kept in a file of their
-# own.
-proc route_touched {round} {
-  global block reports touched
+# cell, in the fifth pass's slew stage, 41 minutes in. The pin is then
+# added to a list, whose nets lose their wires too, and the round runs
+# again in a new session (flow/mlse_top.mk): run again in the same session,
+# the router left violations that it never resolved.
+set access_list $reports/5_5_hold_access.txt
+proc route_touched {} {
+  global block reports touched access_list round
+  if {[file exists $access_list]} {
+    set stream [open $access_list]
+    foreach name [split [string trim [read $stream]] \n] {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set iterm [sta::sta_to_db_pin [get_pins [string map {\\ {}} $name]]]
+      }
+      lappend touched [$iterm getNet]
+    }
+    close $stream
+  }
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -205,164 +226,149 @@ proc route_touched {round} {
   # Pinned, so that the routed result repeats.
   set_thread_count 12
   set log $reports/5_5_hold_route$round.log
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeFileBegin $log
-    set failed [catch {detailed_route -output_drc $reports/5_5_hold_drc$round.rpt \
-      -droute_end_iter 64 -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} {
-      break
-    }
-    set pin ""
-    if {[file exists $log]} {
-      set stream [open $log]
-      foreach line [split [read $stream] \n] {
-        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-      }
-      close $stream
-    }
-    if {$attempt >= 3 || $pin eq ""} {
-      error "detailed_route: $message"
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [sta::sta_to_db_pin [get_pins [string map {\\ {}} $pin]]]
-    }
-    set net [$iterm getNet]
-    puts "hold eco: DRT-1231 at $pin, wires of [$net getName] destroyed, route again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  utl::teeFileBegin $log
+  set failed [catch {detailed_route -output_drc $reports/5_5_hold_drc$round.rpt \
+    -droute_end_iter 64 -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    return
+  }
+  set stream [open $log]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      set list [open $access_list a]
+      puts $list $pin
+      close $list
+      puts "hold eco: DRT-1231 at $pin, round $round to run again"
+      exit 3
     }
   }
+  close $stream
+  error "detailed_route: $message"
 }
 
-set file [open $reports/5_5_hold.rpt w]
-for {set round 1} {1} {incr round} {
-  if {$round == 1} {
-    set hold_names [hold_endpoints 3]
-    lassign [slow_pins 230 290] slow_clock slow_data
-  } else {
-    set hold_names [hold_endpoints 1]
-    lassign [slow_pins 265 305] slow_clock slow_data
-  }
-  set hold_margin [expr {$round == 1 ? 3 : 1}]
-  puts $file "round $round"
-  puts $file "register inputs under $hold_margin ps of hold (SS or FF, func or shift): [llength $hold_names]"
-  puts $file "clock buffer inputs over 150 ps at SS: [llength $slow_clock]"
-  puts $file [format "nets with tile pins over %d ps or other pins over %d ps at SS: %d" \
-    [expr {$round == 1 ? 230 : 265}] [expr {$round == 1 ? 290 : 305}] [dict size $slow_data]]
-  flush $file
-  if {![llength $hold_names] && ![llength $slow_clock] && ![dict size $slow_data]} {
-    break
-  }
-  if {$round > 3} {
-    puts $file "left after three rounds: listed above"
-    break
-  }
+set file [open $reports/5_5_hold_$round.rpt w]
+if {$round == 1} {
+  set hold_margin 3
+  lassign [slow_pins 300 300 300 300] slow_clock slow_data
+} elseif {$round == 2} {
+  set hold_margin 1
+  lassign [slow_pins 250 300 200 250] slow_clock slow_data
+} else {
+  set hold_margin 1
+  lassign [slow_pins 265 305 200 250] slow_clock slow_data
+}
+set hold_names [hold_endpoints $hold_margin]
+puts $file "round $round"
+puts $file "register inputs under $hold_margin ps of hold (SS or FF, func or shift): [llength $hold_names]"
+puts $file "clock buffer inputs over 150 ps at SS: [llength $slow_clock]"
+puts $file "nets with pins over the round's slew threshold at SS: [dict size $slow_data]"
+if {![llength $hold_names] && ![llength $slow_clock] && ![dict size $slow_data]} {
+  close $file
+  file copy -force $input.odb $output.odb
+  file copy -force $input.spef $output.spef
+  puts [exec cat $reports/5_5_hold_$round.rpt]
+  exit
+}
 
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  remove_fillers
-  global_route -congestion_iterations 40 -allow_congestion
-  global_route -start_incremental
-  set touched {}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -congestion_iterations 40 -allow_congestion
+global_route -start_incremental
+set touched {}
 
-  # Hold
-  foreach name $hold_names {
+# Hold
+foreach name $hold_names {
+  lassign [pin_slacks $name] hold setup
+  set line [format "%s: hold %.1f ps, setup %.1f ps" $name $hold $setup]
+  set added 0
+  while {$hold < 10 && $setup > 60 && $added < 3} {
+    lassign [buffer_loads [list $name] BUFx2_ASAP7_75t_R hold_buffer 0.9] x y
+    incr added
     lassign [pin_slacks $name] hold setup
-    set line [format "%s: hold %.1f ps, setup %.1f ps" $name $hold $setup]
-    set added 0
-    while {$hold < 10 && $setup > 60 && $added < 3} {
-      lassign [buffer_loads [list $name] BUFx2_ASAP7_75t_R hold_buffer 0.9] x y
-      incr added
-      lassign [pin_slacks $name] hold setup
-      append line [format "; buffer at %.1f %.1f um: hold %.1f ps, setup %.1f ps" $x $y $hold $setup]
-    }
-    if {!$added} {
-      append line "; left: setup too short for a buffer"
-    }
-    puts $file $line
+    append line [format "; buffer at %.1f %.1f um: hold %.1f ps, setup %.1f ps" $x $y $hold $setup]
   }
-
-  # Slew
-  foreach item $slow_clock {
-    lassign $item name slew
-    lassign [buffer_loads [list $name] BUFx12f_ASAP7_75t_L clock_repeater 0.5] x y
-    puts $file [format "%s: %.1f ps, clock repeater at %.1f %.1f um" $name $slew $x $y]
+  if {!$added} {
+    append line "; left: setup too short for a buffer"
   }
-  dict for {net_name items} $slow_data {
-    set names {}
-    set line "$net_name:"
-    set setup 1e9
-    foreach item $items {
-      lassign $item name slew
-      lappend names $name
-      set setup [expr {min($setup, [get_property [get_pins $name] slack_max])}]
-      append line [format " %s %.1f ps" $name $slew]
-    }
-    if {$setup < 60} {
-      puts $file [format "%s; left: %.1f ps of setup" $line $setup]
-      continue
-    }
-    set share [expr {[llength $names] > 1 ? 1.0 : 0.5}]
-    lassign [buffer_loads $names BUFx12f_ASAP7_75t_SL hop_repeater $share] x y
-    puts $file [format "%s; repeater at %.1f %.1f um" $line $x $y]
-  }
-  foreach net [$block getNets] {
-    if {[string match hop_repeater_net* [$net getName]]} {
-      $net setDoNotTouch 1
-    }
-    if {[string match clock_repeater_net* [$net getName]]} {
-      $net setSigType CLOCK
-      $net setDoNotTouch 1
-    }
-  }
-
-  # Only the new cells move
-  # A held pass-through repeater is FIRM, and so stays; the other old cells
-  # are LOCKED around the legalizer and PLACED again after.
-  set new_cells {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      lappend new_cells $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-  global_connect
-  foreach inst $new_cells {
-    lassign [$inst getLocation] x y
-    puts $file [format "%s (%s) at %.1f %.1f um" [$inst getName] [[$inst getMaster] getName] \
-      [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  }
-  flush $file
-
-  route_touched $round
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R \
-    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  check_placement -verbose
-  global_connect
-  write_db $build/5_5_hold.odb
-  puts $file "round $round routed: [expr {[clock seconds] - $started}] s"
-
-  exec env EXTRACT_DB=$build/5_5_hold.odb EXTRACT_SPEF=$build/5_5_hold.spef \
-    openroad -exit -no_init -threads 4 [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
-  read_parasitics $build/5_5_hold.spef
+  puts $file $line
 }
+
+# Slew
+foreach item $slow_clock {
+  lassign $item name slew
+  lassign [buffer_loads [list $name] BUFx12f_ASAP7_75t_L clock_repeater 0.5] x y
+  puts $file [format "%s: %.1f ps, clock repeater at %.1f %.1f um" $name $slew $x $y]
+}
+dict for {net_name items} $slow_data {
+  set names {}
+  set line "$net_name:"
+  set setup 1e9
+  foreach item $items {
+    lassign $item name slew
+    lappend names $name
+    set setup [expr {min($setup, [get_property [get_pins $name] slack_max])}]
+    append line [format " %s %.1f ps" $name $slew]
+  }
+  if {$setup < 60} {
+    puts $file [format "%s; left: %.1f ps of setup" $line $setup]
+    continue
+  }
+  set share [expr {$round > 1 && [llength $names] > 1 ? 1.0 : 0.5}]
+  lassign [buffer_loads $names BUFx12f_ASAP7_75t_SL hop_repeater $share] x y
+  puts $file [format "%s; repeater at %.1f %.1f um" $line $x $y]
+}
+foreach net [$block getNets] {
+  if {[string match hop_repeater_net* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+  if {[string match clock_repeater_net* [$net getName]]} {
+    $net setSigType CLOCK
+    $net setDoNotTouch 1
+  }
+}
+
+# Only the new cells move
+# A held pass-through repeater is FIRM, and so stays; the other old cells
+# are LOCKED around the legalizer and PLACED again after.
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend new_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  puts $file [format "%s (%s) at %.1f %.1f um" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+flush $file
+
+route_touched
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R \
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+write_db $output.odb
 close $file
 
-if {$round == 1} {
-  file copy -force $build/5_4_balance.odb $build/5_5_hold.odb
-}
-puts [exec cat $reports/5_5_hold.rpt]
-puts "hold eco: [expr {[clock seconds] - $started}] s"
+# Parasitics for the next round, extracted in a session of their own, which
+# keeps the router's patches in this one.
+exec env EXTRACT_DB=$output.odb EXTRACT_SPEF=$output.spef \
+  openroad -exit -no_init -threads 4 [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
+puts [exec cat $reports/5_5_hold_$round.rpt]
+puts "hold eco round $round: [expr {[clock seconds] - $started}] s"
