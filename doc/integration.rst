@@ -128,14 +128,19 @@ no other file:
      - 178.7
 
 Read on the routed top's netlist and SPEF at SS, the routed functional SDC
-gives the same worst setup (+10.1 ps) and hold (+4.0 ps) as the top's
-``signoff`` run.
+gave the same worst setup (+10.1 ps) and hold (+4.0 ps) as the top's
+``signoff`` run on the fifth-pass top of b68ee2c; it was not read again on
+the sixth-pass top.
 
-All figures in these notes come from the views of the fifth pass, unless a
-run is named: the tile of commit fc9d55b, signed off, and the final top built
-by the scripts of commit b68ee2c (the hold stage on the balanced routed
-top), not signed off. They were
-written and checked by ``make views`` with its scripts as first committed.
+The views are those of the sixth pass: the tile of commit fc9d55b, signed
+off, and the final top built by the scripts of commit 6ef179c (the hold
+stage in three rounds on the balanced routed top), not signed off. ``make
+views`` wrote them and read them back (60 of 60 items pass). The timing
+tables of these notes (insertion delays, model arcs at the ports) were read
+from the views of the fifth-pass top of b68ee2c, which has the same clock
+tree and port registers and differs only by 94 repeaters on the reference
+levels inside the block; they were not read again from the sixth-pass
+views. Other figures name their run.
 
 Outline and pins
 ----------------
@@ -235,7 +240,7 @@ supply grid. The static drop at sign-off is measured with these sources.
 The block's 2% static drop is shared out as 0.4% inside a tile and 1.6% in
 the top, measured from the bumps. The chip's own drop to the bumps is outside
 that budget. With each tile's current drawn along its straps, the top reads
-1.06% on VDD and 0.63% on VSS on the final top of b68ee2c
+1.06% on VDD and 0.63% on VSS on the final top of 6ef179c (as on b68ee2c)
 (``flow/mlse_top/ir_check.tcl``, run record Top static drop with the tiles'
 current along their straps). That analysis takes the top's own cells at
 37.04 mW, from the power table of the final top's ``signoff`` run. At the
@@ -244,9 +249,9 @@ tiles' straps it reads 0.56% on VDD and 0.53% on VSS, so with the tile's own
 tile's cells. The sign-off tool's own figure for the top is still open
 (`Open items`_).
 
-The block draws 335.4 mW at TT (0.7 V) on the testbench's workload, in the
-``signoff`` run of the final top of b68ee2c. The top's own cells draw
-37.0 mW of it and each tile 18.65 mW, the figure of the tile's own run. That
+The block draws 335.5 mW at TT (0.7 V) on the testbench's workload, in the
+``signoff`` run of the final top of 6ef179c. The top's own cells draw
+37.1 mW of it and each tile 18.65 mW, the figure of the tile's own run. That
 workload hands over between the detectors twenty times. A tile on a steady
 detector draws 29.20 mW with the trellis selected and 5.56 mW with the DFE
 selected, at TT on its own bench with valid symbols every cycle (run record
@@ -273,8 +278,8 @@ pclk        fall    121.3 to 176.1        78.5 to 128.0
 ==========  ======  ====================  ====================
 
 The project's own clock report of the same top, with the 5% derates, reads
-776.2 to 846.0 ps at the top's registers and 813.0 to 841.5 ps at the tiles'
-registers at SS (``flow/common/clock_report.tcl``, final top of b68ee2c).
+776.4 to 845.9 ps at the top's registers and 813.2 to 841.4 ps at the tiles'
+registers at SS (``flow/common/clock_report.tcl``, final top of 6ef179c).
 
 The chip's clock tree must treat ``core_clk`` and ``pclk`` of each block as
 sinks with these insertion delays, so that the block's port registers see
@@ -433,8 +438,8 @@ The lengths are from the scan reports of the fourth pass
 traced in the hand-off netlist of the second pass. On the fourth pass the
 shift through all 36 chains (60,044 flops, 2,016 shift cycles,
 ``tests/scan/run.sh``) passed on the netlists of the final top of ff19436
-and the tile, as it did on the top of 1a8e55e, and again on the final top
-of b68ee2c.
+and the tile, as it did on the top of 1a8e55e, and again on the final tops
+of b68ee2c and of 6ef179c (929 s).
 
 Eight lanes
 -----------
@@ -494,7 +499,7 @@ netlist and agree to 0.00 ps. The clock-to-output table is the output
 driver's own table, shifted by the path's delay and indexed by the outside
 load alone, so it leaves out the driver's delay into its own wire inside the
 block: the model reads up to 2.1 ps early at SS and 1.9 ps at FF on the top,
-1.2 ps on the tile (final top of b68ee2c, tile fc9d55b). 5 ps keeps that
+1.2 ps on the tile (final top of 6ef179c, tile fc9d55b). 5 ps keeps that
 inside the budget with room for a longer output wire, and is below the 8 ps
 hold uncertainty. The check fails on bad views, as recorded in the run record
 Hand-off views.
@@ -502,15 +507,17 @@ Hand-off views.
 Open items
 ----------
 
-These are the items of the fifth pass. The tile (commit fc9d55b) ended
+These are the items of the sixth pass. The tile (commit fc9d55b) ended
 ``SIGNOFF PASS`` in a whole ``signoff`` run and has no open item: setup
 +12.1 ps at SS, hold +2.4 ps at SS and +2.1 ps at FF, port-register skew
 35.0 ps, clock-pin slew 51.4 ps at TT, static drop 0.330% and 18.65 mW. The
-final top (scripts of b68ee2c) ends its ``signoff`` run ``SIGNOFF OPEN``.
-It meets setup at every corner in both modes (+10.1 ps at SS), hold at every
-corner (+4.0 ps at SS, +4.1 ps at FF), port-register skew (35.2 ps at FF)
-and the clock-pin slew at every corner, the electrical limits, DRC
-(0 violations), LVS and routing. It is not signed off on these items:
+final top (scripts of 6ef179c) ends its ``signoff`` run ``SIGNOFF OPEN``.
+It meets setup at every corner in both modes (+9.3 ps at SS), hold at every
+corner (+4.0 ps at SS, +4.1 ps at FF), port-register skew (35.0 ps at FF)
+and the clock-pin slew at every corner, the electrical limits (worst slew
+304.7 ps at SS), DRC (0 violations), LVS and routing, and flat timing with
+all sixteen tiles passes, the slew inside the tiles included. It is not
+signed off on one item:
 
 .. list-table::
    :header-rows: 1
@@ -526,27 +533,13 @@ and the clock-pin slew at every corner, the electrical limits, DRC
        and 0.63% on the final top (TT power, ideal bumps), which the open
        item lists as the stand-in. With the tile's 0.330% the block stays
        inside its 2%.
-   * - Slew inside the tiles, flat timing
-     - 6 input buffers of tiles 0 and 15 over 320 ps at SS, worst 386 ps
-       (3 at FF)
-     - The tile's timing view sets no slew limit on its inputs, so the top
-       alone does not see them. They sit behind reference-level wires of 273
-       to 348 ps at the tiles' pins; the paths through them meet setup and
-       hold in flat timing, and nothing at the block's ports depends on
-       them.
 
-The hold misses at FF and the slew pin of the fourth-pass top (scripts of
-ff19436) pass on this top.
-
-The final top of 5d58536 adds a slew stage into the tiles on top of b68ee2c
-(94 repeaters in the north strip). Its ``signoff`` run ends the same way
-(setup +9.4 ps at SS, hold +3.5 ps at FF, port skew 35.0 ps at FF,
-335.5 mW), and flat timing finds one tile input buffer over the slew limit
-(322.9 ps at SS in tile 1, where b68ee2c had six, up to 386 ps). The views
-above were not rebuilt from it.
+The six input buffers of tiles 0 and 15 over the slew limit in flat timing
+of the fifth-pass top of b68ee2c (worst 386 ps at SS), and the one of tile 1
+on the top of 5d58536 (322.9 ps), pass on this top.
 
 The hand-off views and their check ran on copies of the final folders of the
-tile of fc9d55b and the top of b68ee2c and of the tile's views
+tile of fc9d55b and the top of 6ef179c and of the tile's views
 (``build/handoff_src``), with ``make views`` pointed at them through the
 ``HANDOFF_*`` variables. Their databases, GDS and tile views are by checksum
 those that each level's ``signoff`` run read. Every item of the check passed.

@@ -28,3 +28,13 @@ passed from both starting values, as did the four-state reset simulation
 (three seeds) and scan shift through all 36 chains on the same netlists.
 The netlists carry no delays: this is a functional run, and timing is
 ``signoff``'s.
+
+Sixth-pass netlists
+-------------------
+
+The same run on the final top of the sixth pass (scripts of 6ef179c) with
+the tile of fc9d55b, with the bench of 9731e2d, passed all 16 runs with the
+RTL's FIGURE lines: 96 symbols a cycle, latency 21 in both modes, ten
+handovers each way in 48,000 cycles of a 48,838-cycle run, every decision
+equal to the model's. The top's ``signoff`` bench check on RTL in the same
+session gave the same figures.

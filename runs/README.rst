@@ -250,3 +250,25 @@ built. Commit is the commit whose files made the figures.
      - 0 router violations, deck 0
      - 29,277 cells of the top's own
      - :doc:`2026-12-25-fifth-pass`
+   * - Top hold stage in one round (260 slew nets, tile pins over 230 ps)
+     - 0939796
+     - top
+     - hold stage stopped on DRT-1231, rerouted in the same session: 165 violations left; not carried on
+     -
+     -
+     -
+     - 0
+     - 165 router violations
+     -
+     - :doc:`2026-12-25-sixth-pass`
+   * - Top routed, sixth pass (hold stage in three rounds of one session each)
+     - 6ef179c
+     - top
+     - GDS, whole ``signoff`` run (OPEN on the tool's drop item alone, recorded); flat timing PASS; views rebuilt, read back 60/60
+     - +9.3
+     - 0.0
+     - +4.0 (SS), +4.1 (FF)
+     - 0
+     - 0 router violations, deck 0
+     - 29,277 cells of the top's own
+     - :doc:`2026-12-25-sixth-pass`

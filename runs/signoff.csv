@@ -32,14 +32,14 @@ mlse_top,core_area_um2,206650
 mlse_top,die_area_um2,207038
 mlse_top,excepted_endpoints,940
 mlse_top,exceptions,18
-mlse_top,hold_slack_ns,0.003499
+mlse_top,hold_slack_ns,0.004047
 mlse_top,latency_less_lookahead_cycles,17
 mlse_top,latency_mode_difference,0
 mlse_top,max_delays_ns,0.9035
 mlse_top,outline_aspect,2.48989
 mlse_top,period_ns,0.9035
-mlse_top,power_mw,335.504
-mlse_top,setup_slack_ns,0.009379
+mlse_top,power_mw,335.501
+mlse_top,setup_slack_ns,0.009299
 mlse_top,synth_cells,12279
 mlse_top,timed_endpoints,23621
-mlse_top,wire_length_um,647308
+mlse_top,wire_length_um,647547

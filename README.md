@@ -9,7 +9,7 @@ tap by sign-sign LMS, picks the detector with a hitless handover, and carries
 a 392-bit transmit pass-through. It is hardened on ASAP7 in two levels,
 `mlse_tile` (placed 16 times) and `mlse_top`.
 
-![Routed top, M6 and M7 (fifth pass, scripts of 5d58536)](runs/mlse_top_routed.png)
+![Routed top, M6 and M7 (sixth pass, scripts of 6ef179c)](runs/mlse_top_routed.png)
 
 ![Routed tile (fourth pass, commit fc9d55b)](runs/mlse_tile_routed.png)
 
@@ -27,50 +27,44 @@ limits, static drop, DRC, LVS, routing, equivalence, gate-level simulation,
 coverage and mutants pass at every corner, and its figures are in
 `runs/signoff.csv`.
 
-The top (scripts of 5d58536, [fifth pass](runs/2026-12-25-fifth-pass.rst))
-is built to its routed database and then finished there by five stages,
+The top (scripts of 6ef179c, [sixth pass](runs/2026-12-25-sixth-pass.rst))
+is built to its routed database and then finished there by four stages,
 each on its own extraction: an eco stage (slew, slow clock leaves, hold in
 both modes, then a new detailed route), a clock repeater stage, a balance by
 threshold voltage alone (the clock tree toward the port registers' mean,
-then setup with 60 ps kept into the tiles, then hold), and a hold stage
-(buffers on the last hold misses, repeaters on every net with a pin over
-300 ps, the tiles' input pins included, routed alone) and a slew stage
-(the tiles' input pins held to 250 ps, routed alone). Its `signoff` run
-(`--record`) passes every check but one: setup at every corner in both
-modes (+9.4 ps at SS), hold at every corner (+4.0 ps at SS, +3.5 ps at FF),
-port-register skew (32.3 / 34.1 / 35.0 ps at SS/TT/FF), clock-pin slew
-(38.5 ps), the electrical limits, DRC (0), LVS, routing, equivalence,
-gate-level simulation, coverage, mutants and power (335.5 mW). It ends
-`SIGNOFF OPEN` on the tool's drop item alone. The top of b68ee2c, without
-the slew stage, ended the same way.
+then setup with 60 ps kept into the tiles, then hold), and a hold stage in
+three rounds of one session each (buffers on the last hold misses and
+repeaters on slow wires, the tiles' input pins held to 250 ps, each round
+routed alone; the third round on what the second round's route moved).
+Its `signoff` run (`--record`) passes every check but one: setup at every
+corner in both modes (+9.3 ps at SS), hold at every corner (+4.0 ps at SS,
++4.1 ps at FF), port-register skew (32.3 / 34.1 / 35.0 ps at SS/TT/FF),
+clock-pin slew (38.9 ps), the electrical limits, DRC (0), LVS, routing,
+equivalence, gate-level simulation, coverage, mutants and power
+(335.5 mW). It ends `SIGNOFF OPEN` on the tool's drop item alone, as the
+tops of b68ee2c and 5d58536 did.
 
 The top's static drop at the tiles is an open item of the tool (its solver
 applies each tile's current at the tile's centre line, still so with
 signoff 1.6d, tried again on this top). The project's own analysis with
 each tile's current along its straps (`make ir-check`,
 [record](runs/2026-12-24-top-ir-standin.rst)) stands in for it: 1.06% (VDD)
-and 0.63% (VSS) on the final top (5d58536, as on b68ee2c) against 1.6%,
-which with the tile's 0.330% is under 2%.
+and 0.63% (VSS) on the final top (6ef179c, as on 5d58536) against 1.6%, which with the tile's 0.330% is under 2%.
 
-The project's own checks on the top's final files (5d58536) and the tile's
-(fc9d55b): check_final, the clock report, scan shift through all 36 chains,
-the four-state reset and the bench's handover run on the netlists pass.
-Flat timing meets setup and hold in both modes at SS and FF (+9.4 ps of
-setup at SS; the path into tile 15 that read -3.9 ps on the fourth pass
-reads +19.9 ps) but **fails** on slew: flat timing now counts pins inside
-the tiles, where the tile's view sets no limit, and one input buffer of
-tile 1 (`ref_level[118]`) sees 322.9 ps at SS against 320 ps. On the top of
-b68ee2c, before the slew stage, six such pins read up to 386 ps; the slew
-stage's first run stopped in the detailed router on DRT-1231, and its
-second, with that pin's net rerouted too, routed clean.
+The project's own checks on the top's final files (6ef179c) and the tile's
+(fc9d55b) pass: check_final, the clock report, scan shift through all 36
+chains, the four-state reset, the bench's handover run on the netlists, and
+flat timing of the top with all sixteen tiles, which meets setup and hold in
+both modes at SS and FF (+9.3 ps of setup at SS, +1.8 ps of hold at FF
+inside tile 3) with no pin over its slew limit, the tiles' insides included
+(one input buffer of tile 1 read 322.9 ps on the top of 5d58536).
 
 `make -k signoff` from a clean checkout has not been run to completion. The
 stage times give about 9 hours on the critical path (the tile to its
 views, 2.6 hours; the top to its final files, about 5 hours, of which the
-eco stage's reroute takes 1.4, the clock repeater stage's route 1.3, the
-hold stage 1.0 and the slew stage 0.7; the top's `signoff`, 1.1), which is
-over the 4.5 hours
-that such a run may take.
+eco stage's reroute takes 1.4, the clock repeater stage's route 1.3 and the
+hold stage's three rounds 1.6; the top's `signoff`, 1.1), which is over the
+4.5 hours that such a run may take.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -80,21 +74,21 @@ that such a run may take.
 | Look-ahead depth | 4 to 8 | 4 | [depth sweep](runs/2026-12-23-depth-sweep.rst), be6bde4 |
 | Tile cells | about 42,000 (specification, Size) | 42,227 routed | [fourth pass](runs/2026-12-25-fourth-pass.rst), fc9d55b |
 | Tile setup / hold, routed, extracted | 0 ps or better | +12.1 ps (SS) / +2.4 ps (SS), +2.1 ps (FF) | fourth pass, `signoff` PASS, fc9d55b |
-| Top setup / hold, routed, extracted | 0 ps or better | +9.4 ps (SS), +138.4 (TT), +209.0 (FF) / +4.0 ps (SS), +8.5 (TT), +3.5 (FF), both modes | fifth pass, `signoff` OPEN (drop item of the tool), 5d58536 |
+| Top setup / hold, routed, extracted | 0 ps or better | +9.3 ps (SS), +138.4 (TT), +209.1 (FF) / +4.0 ps (SS), +8.8 (TT), +4.1 (FF), both modes | [sixth pass](runs/2026-12-25-sixth-pass.rst), `signoff` OPEN (drop item of the tool), 6ef179c |
 | Outline | about 2.5:1, long side east-west | 717.984 x 288.36 um, 2.49:1 | `flow/common/outline.tcl` |
-| Channels between tiles | at most 12 um | 6.48 um | `flow/mlse_top/check_final.tcl`, 5d58536 |
+| Channels between tiles | at most 12 um | 6.48 um | `flow/mlse_top/check_final.tcl`, 6ef179c |
 | Tile utilization | 58% | 57.9% routed | `flow/mlse_tile/check_final.tcl`, fc9d55b |
-| SLVT share | at most 35% per level | tile 25.6%, top 11.2% of cells, routed | check_final, fc9d55b and 5d58536 |
+| SLVT share | at most 35% per level | tile 25.6%, top 11.2% of cells, routed | check_final, fc9d55b and 6ef179c |
 | Tile static IR drop | at most 0.4% | 0.330% (worst rail) | fourth pass, fc9d55b |
 | Tile DRC, LVS | clean | clean | fourth pass, fc9d55b |
 | Tile clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 294 ps, port skew 35.0 ps (SS), slew 51.4 ps | fourth pass, fc9d55b |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants`, 39d72ba |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (with the tile bench) | 9acb1c2 |
 | Coverage | 90% lines and branches | 100% and 100% (tile), 99.7% and 99.2% (top) | `signoff --only coverage`, 39d72ba |
-| Top static IR drop | at most 1.6% | tool item (4.29% VDD, 3.57% VSS, current at the tiles' centre line); own analysis 1.06% VDD, 0.63% VSS | [IR stand-in](runs/2026-12-24-top-ir-standin.rst), fifth pass, 5d58536 |
-| Top DRC, LVS, routing | clean | clean (0 DRC violations), 0 router violations, power 335.5 mW | fifth pass, 5d58536 |
-| Top clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 765 ps, port skew 32.3 / 34.1 / 35.0 ps (SS/TT/FF), slew 38.5 ps | fifth pass, 5d58536 |
-| Top slew | at most 320 ps | 297.3 ps worst at SS in the top alone; flat timing: 1 tile input pin over (322.9 ps) | fifth pass, 5d58536 |
+| Top static IR drop | at most 1.6% | tool item (4.29% VDD, 3.57% VSS, current at the tiles' centre line); own analysis 1.06% VDD, 0.63% VSS | [IR stand-in](runs/2026-12-24-top-ir-standin.rst), sixth pass, 6ef179c |
+| Top DRC, LVS, routing | clean | clean (0 DRC violations), 0 router violations, power 335.5 mW | sixth pass, 6ef179c |
+| Top clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 764 ps, port skew 32.3 / 34.1 / 35.0 ps (SS/TT/FF), slew 38.9 ps | sixth pass, 6ef179c |
+| Top slew | at most 320 ps | 304.7 ps worst at SS in the top alone; flat timing: no pin over, the tiles' insides included | sixth pass, 6ef179c |
 
 What is open is listed in `signoff/pending` and `tb/pending` where the
 `signoff` command runs, and in [runs/](runs/README.rst).
@@ -143,7 +137,7 @@ rebuilds both levels to GDS, with the tile's Vt-swap and slew-split stage
 and the top's stages on its routed database (the eco stage: slew, slow
 clock leaves and hold in both modes, then a new detailed route; the clock
 repeater stage; the Vt balance of the clock and of setup and hold; the hold
-stage),
+stage in three rounds),
 runs `signoff` on the tile and then the top, and runs the project's own checks: the final-database checks
 (`flow/*/check_final.tcl`), the clock tree figures
 (`flow/common/clock_report.tcl`), scan shift through every chain and the
