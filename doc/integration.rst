@@ -135,12 +135,9 @@ the sixth-pass top.
 The views are those of the sixth pass: the tile of commit fc9d55b, signed
 off, and the final top built by the scripts of commit 6ef179c (the hold
 stage in three rounds on the balanced routed top), not signed off. ``make
-views`` wrote them and read them back (60 of 60 items pass). The timing
-tables of these notes (insertion delays, model arcs at the ports) were read
-from the views of the fifth-pass top of b68ee2c, which has the same clock
-tree and port registers and differs only by 94 repeaters on the reference
-levels inside the block; they were not read again from the sixth-pass
-views. Other figures name their run.
+views`` wrote them and read them back (60 of 60 items pass). The tables of
+insertion delays and of the model's arcs at the ports are read from these
+views by ``flow/common/view_ranges.py``. Other figures name their run.
 
 Outline and pins
 ----------------
@@ -271,10 +268,10 @@ tiles' own trees and without derate, is the clock tree path of each model:
 ==========  ======  ====================  ====================
 Clock       Edge    SS (ps)               FF (ps)
 ==========  ======  ====================  ====================
-core_clk    rise    699.1 to 802.1        463.1 to 545.3
-core_clk    fall    733.2 to 845.2        492.5 to 599.9
-pclk        rise    117.3 to 168.1        75.4 to 118.1
-pclk        fall    121.3 to 176.1        78.5 to 128.0
+core_clk    rise    699.6 to 802.4        463.2 to 545.5
+core_clk    fall    733.7 to 845.5        492.6 to 600.3
+pclk        rise    116.7 to 156.3        75.2 to 108.3
+pclk        fall    121.1 to 163.6        78.5 to 116.6
 ==========  ======  ====================  ====================
 
 The project's own clock report of the same top, with the 5% derates, reads
@@ -314,20 +311,21 @@ mode at 1.
 
 The models give the same paths against the clock at the block's pin, with
 the block's own tree inside (the checks and clock-to-output of the model,
-ranges over each group):
+ranges over each group and both edges, clock-to-output at 4 fF, as
+``flow/common/view_ranges.py`` reads them from the sixth-pass views):
 
 =================================  ===========================  ===========================
 Ports                              SS (ps)                      FF (ps)
 =================================  ===========================  ===========================
-``sym_data``, ``sym_valid``        setup -574.5 to -356.4,      setup -404.6 to -269.3,
-                                   hold 434.0 to 627.9          hold 317.8 to 431.9
-``txb_in``                         setup -571.4 to -534.0,      setup -395.1 to -381.3,
-                                   hold 594.8 to 626.7          hold 409.8 to 423.8
-APB inputs (``pclk``)              setup 100.8 to 610.1,        setup 7.2 to 321.4,
-                                   hold -185.0 to 30.1          hold -92.4 to 41.2
-``dec_data``, ``dec_valid``        841.4 to 920.3               554.2 to 602.2
-``txb_out``                        868.2 to 899.1               554.7 to 571.7
-APB outputs (``pclk``)             268.9 to 401.9               158.0 to 216.2
+``sym_data``, ``sym_valid``        setup -589.3 to -357.0,      setup -405.1 to -269.7,
+                                   hold 408.2 to 628.2          hold 301.8 to 432.4
+``txb_in``                         setup -588.3 to -534.3,      setup -395.6 to -381.6,
+                                   hold 583.4 to 627.1          hold 403.7 to 424.1
+APB inputs (``pclk``)              setup 83.4 to 616.5,         setup 8.4 to 323.7,
+                                   hold -227.9 to 31.6          hold -104.5 to 42.1
+``dec_data``, ``dec_valid``        839.5 to 918.8               552.9 to 601.5
+``txb_out``                        868.8 to 901.2               555.1 to 573.0
+APB outputs (``pclk``)             257.2 to 400.3               153.9 to 215.3
 =================================  ===========================  ===========================
 
 Three things about the models are easy to miss:
@@ -335,7 +333,8 @@ Three things about the models are easy to miss:
 * A model has one clock-to-output table, from the latest path. The earliest
   path to an output is up to 32.7 ps earlier at SS and 20.8 ps at FF
   (``scan_out[0]``), and on the APB outputs 21.0 ps at SS (``pslverr``) and
-  20.9 ps at FF (``pready``). A hold check at the receiving neighbour on the
+  20.9 ps at FF (``pready``), on the fifth-pass top of b68ee2c, whose
+  output paths this pass did not change. A hold check at the receiving neighbour on the
   model is optimistic by that much, so the FEC decoder's and the APB
   master's hold must keep 25 ps of margin at FF, or be signed off flat with
   the netlist and SPEF.
