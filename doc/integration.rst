@@ -333,8 +333,8 @@ Three things about the models are easy to miss:
 * A model has one clock-to-output table, from the latest path. The earliest
   path to an output is up to 32.7 ps earlier at SS and 20.8 ps at FF
   (``scan_out[0]``), and on the APB outputs 21.0 ps at SS (``pslverr``) and
-  20.9 ps at FF (``pready``), on the fifth-pass top of b68ee2c, whose
-  output paths this pass did not change. A hold check at the receiving neighbour on the
+  20.9 ps at FF (``pready``), as measured on the fifth-pass top of b68ee2c
+  and not measured again. A hold check at the receiving neighbour on the
   model is optimistic by that much, so the FEC decoder's and the APB
   master's hold must keep 25 ps of margin at FF, or be signed off flat with
   the netlist and SPEF.
