@@ -128,8 +128,8 @@ simulation, and `signoff run --early` at both levels.
 
 `make` builds both levels through placement from the committed files into
 `build/`. Each stage saves a database and reruns only when the content of its
-inputs changes. `make top-final` carries both levels to GDS (about three
-hours on 8 cores, most of it in the routers).
+inputs changes. `make top-final` carries both levels to GDS (about 7.5
+hours on this machine's 15 cores, most of it in the routers).
 
     make -k signoff
 
