@@ -109,13 +109,13 @@ no other file:
    * - top
      - core_clk
      - ``input_data[666]$_DFF_P_/CLK``, both modes
-     - 764.0
-     - 510.5
+     - 764.2
+     - 510.6
    * - top
      - pclk
-     - ``u_apb_slave.prdata[10]$_DFFE_PP_/CLK``, both modes
-     - 162.6
-     - 97.7
+     - ``u_apb_slave.prdata[4]$_SDFFCE_PP0P_/CLK``, both modes
+     - 163.9
+     - 98.6
    * - tile
      - core_clk
      - ``ref_level_q[117]$_DFF_P_/CLK``, func
@@ -127,10 +127,26 @@ no other file:
      - 292.7
      - 178.7
 
-Read on the routed top's netlist and SPEF at SS, the routed functional SDC
-gave the same worst setup (+10.1 ps) and hold (+4.0 ps) as the top's
-``signoff`` run on the fifth-pass top of b68ee2c; it was not read again on
-the sixth-pass top.
+We read both routed SDC files of the top with OpenSTA on the netlist and
+SPEF of the final top of 6ef179c, with the tile's models of the same
+corner, and compared the worst slacks with the top's ``signoff`` run on the
+same database:
+
+======  ======  ===================  ===================
+Mode    Corner  Setup (ps), routed   Hold (ps), routed
+                SDC / ``signoff``    SDC / ``signoff``
+======  ======  ===================  ===================
+func    SS      +9.3 / +9.3          +4.0 / +4.0
+func    FF      +207.9 / +209.1      +4.1 / +4.1
+shift   SS      +80.7 / +80.7        +4.0 / +4.0
+shift   FF      +420.0 / +420.0      +4.1 / +4.1
+======  ======  ===================  ===================
+
+The one difference is functional setup at FF, on the path from
+``sym_valid`` to ``input_valid``. The routed SDC counts that budget from
+``input_data[666]$_DFF_P_/CLK`` at every corner, while ``signoff`` chooses
+the reference register in each corner's own session. At FF it took
+``dec_data[48]$_DFF_P_/CLK``, which the clock reaches 1.2 ps earlier.
 
 The views are those of the sixth pass: the tile of commit fc9d55b, signed
 off, and the final top built by the scripts of commit 6ef179c (the hold
@@ -331,10 +347,10 @@ APB outputs (``pclk``)             257.2 to 400.3               153.9 to 215.3
 Three things about the models are easy to miss:
 
 * A model has one clock-to-output table, from the latest path. The earliest
-  path to an output is up to 32.7 ps earlier at SS and 20.8 ps at FF
-  (``scan_out[0]``), and on the APB outputs 21.0 ps at SS (``pslverr``) and
-  20.9 ps at FF (``pready``), as measured on the fifth-pass top of b68ee2c
-  and not measured again. A hold check at the receiving neighbour on the
+  path to an output is up to 32.8 ps earlier at SS and 20.8 ps at FF
+  (``scan_out[0]``), and on the APB outputs 22.3 ps at SS and 23.8 ps at
+  FF (``pready``), as the read-back check of the views measures it on the
+  final top of 6ef179c. A hold check at the receiving neighbour on the
   model is optimistic by that much, so the FEC decoder's and the APB
   master's hold must keep 25 ps of margin at FF, or be signed off flat with
   the netlist and SPEF.
