@@ -6,6 +6,10 @@
 
 TOP_BUILD      := build/mlse_top
 TOP_NUM_CORES  := 4
+# The detailed router gives the same wires on any number of threads (hold
+# round 1 of the sixth pass, routed on 12 and on 14), and the top's routes
+# run after the tile's, so they take all but one of the cores.
+TOP_ROUTE_THREADS := 14
 TOP_CONFIG     := flow/mlse_top/config.mk
 TOP_SDC        := constraints/mlse_top.func.sdc constraints/mlse_top.shift.sdc
 TOP_TILE_VIEWS := build/mlse_tile/views
@@ -34,6 +38,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   MLSE_TILE_VIEWS=$(TOP_TILE_VIEWS) ASAP7_USE_VT="$(TOP_VT)"
 TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/mlse_top/base
 TOP_OPENROAD = env MLSE_TOP_BUILD=$(TOP_BUILD) MLSE_TILE_VIEWS=$(TOP_TILE_VIEWS) MLSE_VT="$(TOP_VT)" \
+  MLSE_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
   MLSE_TILE_GDS=$(TOP_TILE_GDS) \
   openroad -exit -no_init -threads $(TOP_NUM_CORES)
 TOP_TIME = /usr/bin/time -a -f 'elapsed %e s, peak %M KB'
@@ -116,8 +121,6 @@ $(TOP_GRT_ODB): $(TOP_CTS_ODB) $(TOP_BUILD)/stamps/route.sha
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/5_1_grt.log $(TOP_OPENROAD) flow/mlse_top/route.tcl \
 	  > $(TOP_BUILD)/logs/5_1_grt.log 2>&1
 
-# The detailed router runs on 8 threads (12 in the hold stage),
-# which the scripts set themselves.
 $(TOP_DETAILED_ODB): $(TOP_GRT_ODB) $(TOP_BUILD)/stamps/detail.sha
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/5_2_route.log $(TOP_OPENROAD) flow/mlse_top/detail_route.tcl \
 	  > $(TOP_BUILD)/logs/5_2_route.log 2>&1

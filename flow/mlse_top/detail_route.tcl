@@ -7,7 +7,7 @@ set started [clock seconds]
 read_db $build/5_1_grt.odb
 
 # Detailed route
-set_thread_count 8
+set_thread_count $::env(MLSE_ROUTE_THREADS)
 detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # The kit's technology LEF gives no antenna rules, so the check only confirms

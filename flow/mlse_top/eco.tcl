@@ -269,7 +269,7 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $changed] cells new, resized or moved, $signal_nets nets to route again"
 
-set_thread_count 8
+set_thread_count $::env(MLSE_ROUTE_THREADS)
 detailed_route -output_drc $reports/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill

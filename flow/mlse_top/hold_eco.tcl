@@ -223,8 +223,7 @@ proc route_touched {} {
     }
   }
   global_route -end_incremental
-  # Pinned, so that the routed result repeats.
-  set_thread_count 12
+  set_thread_count $::env(MLSE_ROUTE_THREADS)
   set log $reports/5_5_hold_route$round.log
   utl::teeFileBegin $log
   set failed [catch {detailed_route -output_drc $reports/5_5_hold_drc$round.rpt \
