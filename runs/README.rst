@@ -272,3 +272,25 @@ built. Commit is the commit whose files made the figures.
      - 0 router violations, deck 0
      - 29,277 cells of the top's own
      - :doc:`2026-12-25-sixth-pass`
+   * - Top hold round 1 again on 14 router threads (12 before)
+     - 2fffe78
+     - top
+     - hold round 1 only: same violations at every iteration, DEF and SPEF identical to the 12-thread round
+     -
+     -
+     -
+     - 0
+     - 0 router violations
+     -
+     - :doc:`2026-12-25-clean-top`
+   * - Top from a clean clone (``make top-final``, routes on 14 threads, tile of fc9d55b not rebuilt)
+     - 2fffe78
+     - top
+     - GDS in 4.6 hours; another top than that of 6ef179c (placed on the fourth tile's views); ``signoff`` not finished at the time of the record
+     - +2.4 (own final report)
+     - 0.0
+     - +2.4 (SS), +1.1 (FF), functional
+     - 0
+     - 0 router violations
+     - 28,636 cells of the top's own
+     - :doc:`2026-12-25-clean-top`

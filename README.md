@@ -44,6 +44,19 @@ equivalence, gate-level simulation, coverage, mutants and power
 (335.5 mW). It ends `SIGNOFF OPEN` on the tool's drop item alone, as the
 tops of b68ee2c and 5d58536 did.
 
+These figures of the top are of a database that `make` does not rebuild
+as it stands. Its placement, clock tree and first routes ran on the third
+tile's views (661599a), and its later stages, run one at a time on the
+database before, on the fourth tile's (fc9d55b), whose Liberty differs in
+area and pin capacitance. A clean `make top-final` at 2fffe78 places the top
+on the fourth tile's views from the start and gives another top. Its own
+final report reads +2.4 ps of setup at SS and +2.4 ps (SS) and +1.1 ps (FF)
+of hold in functional mode, check_final passes, and flat timing with all
+sixteen tiles passes in both modes with no pin over its slew limit; its
+`signoff` run had
+not finished when these records were committed
+([clean-clone record](runs/2026-12-25-clean-top.rst)).
+
 The top's static drop at the tiles is an open item of the tool (its solver
 applies each tile's current at the tile's centre line, still so with
 signoff 1.6d, tried again on this top). The project's own analysis with
@@ -59,12 +72,14 @@ both modes at SS and FF (+9.3 ps of setup at SS, +1.8 ps of hold at FF
 inside tile 3) with no pin over its slew limit, the tiles' insides included
 (one input buffer of tile 1 read 322.9 ps on the top of 5d58536).
 
-`make -k signoff` from a clean checkout has not been run to completion. The
-stage times give about 9 hours on the critical path (the tile to its
-views, 2.6 hours; the top to its final files, about 5 hours, of which the
-eco stage's reroute takes 1.4, the clock repeater stage's route 1.3 and the
-hold stage's three rounds 1.6; the top's `signoff`, 1.1), which is over the
-4.5 hours that such a run may take.
+`make -k signoff` from a clean checkout has not been run to completion.
+The top alone was rebuilt from a clean clone of 2fffe78 with `make
+top-final`, on the routed tile of fc9d55b, in 4.6 hours with its routes on
+14 threads ([clean-clone record](runs/2026-12-25-clean-top.rst)). With the
+tile's 2.5 hours before it and the top's `signoff` beside the own checks
+after it, a whole run would take about 8 hours, over the 4.5 hours that
+such a run may take. Each route of the top costs half an hour whatever it
+carries, so fewer routes are what is left to gain.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -128,8 +143,9 @@ simulation, and `signoff run --early` at both levels.
 
 `make` builds both levels through placement from the committed files into
 `build/`. Each stage saves a database and reruns only when the content of its
-inputs changes. `make top-final` carries both levels to GDS (about 7.5
-hours on this machine's 15 cores, most of it in the routers).
+inputs changes. `make top-final` carries both levels to GDS (about 7
+hours on this machine's 15 cores, the tile's 2.5 and the top's 4.6, most of
+it in the routers).
 
     make -k signoff
 
