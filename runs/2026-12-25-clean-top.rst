@@ -115,6 +115,34 @@ Flat timing of the clean top with all sixteen tiles passes:
    FLAT TIMING PASS
 
 
+``signoff`` on the clean top (scripts of 2fffe78, run in the clone, where
+the lock item had no lock to compare) ends ``SIGNOFF OPEN`` on the tool's
+drop item alone, as the recorded top does:
+
+=======================================  ================  ================
+Top, ``signoff``                         Recorded          Clean clone
+                                         (6ef179c)         (2fffe78)
+=======================================  ================  ================
+Setup SS / TT / FF, func (ps)            +9.3 / +138.4     +2.0 / +155.8
+                                         / +209.1          / +231.4
+Setup SS / TT / FF, shift (ps)           +80.7 / +295.6    +92.0 / +308.7
+                                         / +420.0          / +427.3
+Hold SS / TT / FF, both modes (ps)       +4.0 / +8.8       +2.4 / +5.1
+                                         / +4.1            / +1.1
+Port-register skew, worst corner (ps)    35.0              41.1
+Clock-pin slew at TT (ps)                38.9              38.7
+Static drop (tool item), VDD             4.29%             4.29%
+DRC, LVS, routing                        pass              pass
+Own cells                                29,277            28,636
+Power (workload, TT)                     335.5 mW          334.1 mW
+Verdict                                  OPEN (drop, tool  OPEN (drop, tool
+                                         item only)        item only)
+=======================================  ================  ================
+
+Its scan shift through all 36 chains and the four-state reset pass on its
+netlists. The clean top keeps less margin than the recorded one, 2 ps of
+setup at SS and 1.1 ps of hold at FF, and 41.1 of the 45 ps of skew.
+
 What ``make signoff`` takes now
 -------------------------------
 
@@ -140,6 +168,7 @@ Not checked
 * The tile's routes were not tried on 14 threads.
 * ``make signoff`` was not run as a whole, and the hand-off views were not
   built from the clean top.
-* ``signoff`` on the clean top, and its scan, reset and handover runs, had
-  not finished when this record was written; the recorded figures of the
-  top remain those of 6ef179c.
+* The bench's handover run on the clean top's netlists and ``make
+  ir-check`` on it had not finished when this record was written, and the
+  hand-off views were not built from it. The recorded figures of the top
+  in ``runs/signoff.csv`` and the README remain those of 6ef179c.

@@ -286,10 +286,10 @@ built. Commit is the commit whose files made the figures.
    * - Top from a clean clone (``make top-final``, routes on 14 threads, tile of fc9d55b not rebuilt)
      - 2fffe78
      - top
-     - GDS in 4.6 hours; another top than that of 6ef179c (placed on the fourth tile's views); ``signoff`` not finished at the time of the record
-     - +2.4 (own final report)
+     - GDS in 4.6 hours; another top than that of 6ef179c (placed on the fourth tile's views); whole ``signoff`` run OPEN on the tool's drop item alone; flat timing PASS
+     - +2.0
      - 0.0
-     - +2.4 (SS), +1.1 (FF), functional
+     - +2.4 (SS), +1.1 (FF), both modes
      - 0
      - 0 router violations
      - 28,636 cells of the top's own

@@ -52,9 +52,10 @@ area and pin capacitance. A clean `make top-final` at 2fffe78 places the top
 on the fourth tile's views from the start and gives another top. Its own
 final report reads +2.4 ps of setup at SS and +2.4 ps (SS) and +1.1 ps (FF)
 of hold in functional mode, check_final passes, and flat timing with all
-sixteen tiles passes in both modes with no pin over its slew limit; its
-`signoff` run had
-not finished when these records were committed
+sixteen tiles passes in both modes with no pin over its slew limit. Its
+`signoff` run ends `SIGNOFF OPEN` on the tool's drop item alone, as the
+recorded top's does, with less margin (setup +2.0 ps at SS, hold +1.1 ps at
+FF, port-register skew 41.1 ps)
 ([clean-clone record](runs/2026-12-25-clean-top.rst)).
 
 The top's static drop at the tiles is an open item of the tool (its solver
