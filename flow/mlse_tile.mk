@@ -23,7 +23,10 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(abspath $(TILE_BUILD)/orfs) \
   NUM_CORES=$(TILE_NUM_CORES) DONT_USE_CELLS="$(TILE_DONT_USE)"
 TILE_RESULTS = $(TILE_BUILD)/orfs/results/asap7/mlse_tile/base
-TILE_OPENROAD = openroad -exit -no_init -threads $(TILE_NUM_CORES)
+# The detailed router gives the same wires on any number of threads, so the
+# tile's routes take all but one of the cores.
+TILE_ROUTE_THREADS := 14
+TILE_OPENROAD = env MLSE_ROUTE_THREADS=$(TILE_ROUTE_THREADS) openroad -exit -no_init -threads $(TILE_NUM_CORES)
 TILE_TIME = /usr/bin/time -a -f 'elapsed %e s, peak %M KB'
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-regions tile-place tile-cts tile-route \
@@ -104,7 +107,7 @@ $(TILE_CTS_ODB): $(TILE_PLACED_ODB) $(TILE_BUILD)/stamps/cts.sha
 	$(TILE_TIME) -o $(TILE_BUILD)/logs/4_cts.log $(TILE_OPENROAD) flow/mlse_tile/cts.tcl \
 	  > $(TILE_BUILD)/logs/4_cts.log 2>&1
 
-# The detailed router runs on 8 threads, which the scripts set themselves.
+# The detailed router runs on TILE_ROUTE_THREADS, which the scripts read.
 $(TILE_DETAILED_ODB) $(TILE_BUILD)/5_2_route.spef &: $(TILE_CTS_ODB) $(TILE_BUILD)/stamps/route.sha
 	$(TILE_TIME) -o $(TILE_BUILD)/logs/5_route.log $(TILE_OPENROAD) flow/mlse_tile/route.tcl \
 	  > $(TILE_BUILD)/logs/5_route.log 2>&1

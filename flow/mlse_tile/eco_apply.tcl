@@ -102,7 +102,7 @@ if {[llength $new_cells]} {
     }
   }
   global_route -end_incremental
-  set_thread_count 8
+  set_thread_count $::env(MLSE_ROUTE_THREADS)
   detailed_route -output_drc $reports/5_4_route_drc.rpt -droute_end_iter 64 -verbose 1
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R \
     FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

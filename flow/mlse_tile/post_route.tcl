@@ -60,7 +60,7 @@ foreach net [$block getNets] {
 puts "post-route repair: $signal_nets nets to route again"
 
 # detailed route
-set_thread_count 6
+set_thread_count $::env(MLSE_ROUTE_THREADS)
 detailed_route -output_drc $reports/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/5_3_antennas.rpt
 

@@ -79,7 +79,7 @@ if {$setup_slack < -15 || $hold_slack < 0} {
 }
 
 # detailed route
-set_thread_count 8
+set_thread_count $::env(MLSE_ROUTE_THREADS)
 detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # antennas
