@@ -162,7 +162,7 @@ repair_timing -hold -hold_margin 5
 # legalization
 settle_columns $block
 detailed_placement
-optimize_mirroring
+# No mirroring pass, which does not repeat from run to run (see place.tcl).
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -100,7 +100,9 @@ repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_s
 # legalization
 settle_columns $block
 detailed_placement
-optimize_mirroring
+# No mirroring pass: four runs of optimize_mirroring on the same database gave
+# three placements, one or two of some 14,220 mirrored cells apart, so the
+# stages after it could not be rebuilt as recorded.
 check_placement -verbose
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {

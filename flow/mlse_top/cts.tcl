@@ -292,7 +292,8 @@ repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_s
 repair_timing -hold -hold_margin 5
 
 detailed_placement
-optimize_mirroring
+# No mirroring pass, which does not repeat from run to run (see the tile's
+# place.tcl).
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
