@@ -124,6 +124,92 @@ clock_tree_synthesis -sink_clustering_enable -dont_use_dummy_load \
   -root_buf BUFx12f_ASAP7_75t_L -macro_clustering_max_diameter 10 \
   -sink_clustering_size 16 -sink_clustering_max_diameter 20 -distance_between_buffers 50
 set_propagated_clock [all_clocks]
+
+# Far drivers and long leaves
+# The builder does not hold to its diameter. On the tile of 681bb60 two
+# buffers of the second level stood at the north end of loads reaching 160 um
+# south, and one leaf ran 163 um along a column to 16 midpoint registers:
+# 100 ps of slew at TT and port registers 46 ps after their mean at SS. A
+# buffer above the leaves moves to the middle of its loads when it stands
+# more than 30 um from it. A leaf taller than 60 um is cut into groups of at
+# most 40 um, each driven by a copy of its buffer on the same input net.
+proc load_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+set dbu [ord::microns_to_dbu 1.0]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  lassign [load_box [[$inst findITerm Y] getNet]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) > 30 * $dbu} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  lassign [load_box $net] x0 y0 x1 y1
+  if {$y1 - $y0 <= 60 * $dbu} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  set groups {}
+  set group {}
+  set start $y0
+  foreach sink [lsort -integer -index 2 $sinks] {
+    if {[lindex $sink 2] - $start > 40 * $dbu} {
+      lappend groups $group
+      set group {}
+      set start [lindex $sink 2]
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  set input [[$inst findITerm A] getNet]
+  set driver $inst
+  set index 0
+  foreach group $groups {
+    if {$index > 0} {
+      set driver [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split_$index]
+      set group_net [odb::dbNet_create $block [$net getName]_split_$index]
+      $group_net setSigType CLOCK
+      [$driver findITerm A] connect $input
+      [$driver findITerm Y] connect $group_net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $group_net
+      }
+      $driver setPlacementStatus PLACED
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    $driver setLocation $x $y
+    incr index
+  }
+  incr split
+}
+puts "clock tree: $moved buffers moved to the middle of their loads, $split leaves cut"
 estimate_parasitics -placement
 settle_columns $block
 detailed_placement
