@@ -60,6 +60,17 @@ for {set round 0} {$round < 8} {incr round} {
       if {[sta::is_clock $pin] || ![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base]} continue
       dict set candidates [get_full_name $cell] $base
     }
+    # The register at the end of a failing path goes to SLVT as well, for
+    # its shorter setup time. On the tile of b7ae92c the last miss was
+    # test_mode into valid_q[17] (-6.5 ps at SS), every cell on the path
+    # already SLVT; an SLVT SDFHx1 at the end made it +2.5 ps.
+    set endpoint [get_property $path endpoint]
+    if {[get_property $path slack] < 0 && ![get_property $endpoint is_port]} {
+      set cell [get_cells -of_objects $endpoint]
+      if {[regexp {^(.*)_ASAP7_75t_[LR]$} [get_property $cell ref_name] -> base]} {
+        dict set candidates [get_full_name $cell] $base
+      }
+    }
   }
   set count 0
   dict for {cell_name base} $candidates {
