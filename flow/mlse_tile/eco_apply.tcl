@@ -36,7 +36,6 @@ set splits [split [string trim [read $file]] \n]
 close $file
 set buffer_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 set new_cells {}
-set touched {}
 set index 0
 foreach line $splits {
   if {$line eq ""} continue
@@ -67,7 +66,6 @@ foreach line $splits {
   $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
   $buffer setPlacementStatus PLACED
   lappend new_cells $buffer
-  lappend touched $net $far_net
   puts "eco_apply: $net_name split, [llength $loads] loads to [$buffer getName]"
   incr index
 }
@@ -92,16 +90,16 @@ if {[llength $new_cells]} {
   check_placement -verbose
   global_connect
 
-  # The touched nets' wires go and the router routes them alone, the other
-  # wires staying as they are, so that the timing of the rest holds.
+  # Every signal wire goes and the router starts again from the global
+  # route. Routing the touched nets alone, among the others' wires, stopped
+  # on the tile of 1c3b25d on an SE pin without an access point (DRT-1231),
+  # far from the new buffer, as the post-route stage once did.
   global_route -congestion_iterations 30
-  global_route -start_incremental
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
   set_thread_count $::env(MLSE_ROUTE_THREADS)
   detailed_route -output_drc $reports/5_4_route_drc.rpt -droute_end_iter 64 -verbose 1
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R \
