@@ -461,6 +461,13 @@ second routed tile. With them the third routed tile drops 0.330% (VDD) and
 
 The clock tree is the builder's, with leaves of at most 16 sinks within
 20 um and a buffer every 50 um of its own legs (``flow/mlse_tile/cts.tcl``).
+The builder does not always keep to that diameter. Once it left a leaf of
+16 midpoint registers along 163 um of one column and two second-level
+buffers at the north end of loads reaching 160 um south (100 ps of slew at
+TT). So after the tree, a buffer above the leaves moves to the middle of its
+loads when it stands more than 30 um from it, and a leaf taller than 60 um is
+cut into groups of at most 40 um, each with a copy of its buffer on the same
+input net.
 Every register of the tile is a port register in functional mode, because
 the broadcast inputs reach them all, so the whole tree must lie within 45 ps
 of its mean at every corner. Long-wire buffers added after the tree sit on

@@ -154,6 +154,11 @@ stage in three rounds on the balanced routed top), not signed off. ``make
 views`` wrote them and read them back (60 of 60 items pass). The tables of
 insertion delays and of the model's arcs at the ports are read from these
 views by ``flow/common/view_ranges.py``. Other figures name their run.
+Neither database can be rebuilt by ``make`` now: the tile's placement had a
+mirroring pass that does not repeat from run to run, which d5cf3b8 and the
+commits before it dropped. The tile that ``make`` builds at d5cf3b8 is
+signed off, and the top has not yet been built on it, so these notes keep
+the figures of the pair above until it is.
 
 Outline and pins
 ----------------

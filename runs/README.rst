@@ -294,3 +294,58 @@ built. Commit is the commit whose files made the figures.
      - 0 router violations
      - 28,636 cells of the top's own
      - :doc:`2026-12-25-clean-top`
+   * - Tile placement again from one database, four runs
+     - 9f7443c
+     - tile
+     - placement: three different results of the mirroring pass, one or two cells apart; all else identical
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-26-tile-rebuilt`
+   * - Tile from an empty folder, no mirroring pass, routes on 14 threads
+     - 681bb60
+     - tile
+     - GDS in 68.5 min; whole ``signoff`` run OPEN on clocks (port skew 45.8 ps at SS, clock-pin slew 100.1 ps at TT)
+     - +27.6
+     - 0.0
+     - +7.8 (SS), +3.5 (FF)
+     - 0
+     - 0 router violations
+     - 5,542.7
+     - :doc:`2026-12-26-tile-rebuilt`
+   * - Tile, tree step after the builder (drivers to the middle of their loads, long leaves cut)
+     - 01508c6
+     - tile
+     - stopped at the route stage's gate (-19.6 ps at global route)
+     - -19.6
+     - -208.6
+     - +5.0
+     - 0
+     -
+     -
+     - :doc:`2026-12-26-tile-rebuilt`
+   * - Tile, route gate at 25 ps and the end register in the eco swaps
+     - 1c3b25d
+     - tile
+     - eco analysis +2.5 ps; eco route stopped (DRT-1231 on an SE pin)
+     - +2.5
+     - 0.0
+     - +4.1
+     - 0
+     -
+     -
+     - :doc:`2026-12-26-tile-rebuilt`
+   * - Tile, eco stage routing the whole tile after its slew split
+     - d5cf3b8
+     - tile
+     - GDS by ``make`` from an empty folder; whole ``signoff`` run PASS (recorded); own checks pass
+     - +19.8
+     - 0.0
+     - +14.3 (SS), +3.5 (FF)
+     - 0
+     - 0 router violations, deck pass
+     - 5,536.2
+     - :doc:`2026-12-26-tile-rebuilt`

@@ -7,18 +7,18 @@ mlse_tile,bench_latency_dfe_cycles,21
 mlse_tile,bench_latency_mlse_cycles,21
 mlse_tile,bench_lookahead_depth,4
 mlse_tile,bench_symbols_per_cycle,96
-mlse_tile,cell_area_um2,5545.69
+mlse_tile,cell_area_um2,5536.24
 mlse_tile,core_area_um2,9701.18
 mlse_tile,die_area_um2,9741.77
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,2
-mlse_tile,hold_slack_ns,0.002107
+mlse_tile,hold_slack_ns,0.003463
 mlse_tile,period_ns,0.9035
-mlse_tile,power_mw,18.6498
-mlse_tile,setup_slack_ns,0.01213
+mlse_tile,power_mw,18.547
+mlse_tile,setup_slack_ns,0.019756
 mlse_tile,synth_cells,40945
 mlse_tile,timed_endpoints,17666
-mlse_tile,wire_length_um,289783
+mlse_tile,wire_length_um,289121
 mlse_top,bench_cycles,48838
 mlse_top,bench_handover_run_cycles,48000
 mlse_top,bench_handovers_to_dfe,10

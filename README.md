@@ -11,7 +11,7 @@ a 392-bit transmit pass-through. It is hardened on ASAP7 in two levels,
 
 ![Routed top, M6 and M7 (sixth pass, scripts of 6ef179c)](runs/mlse_top_routed.png)
 
-![Routed tile (fourth pass, commit fc9d55b)](runs/mlse_tile_routed.png)
+![Routed tile (commit d5cf3b8)](runs/mlse_tile_routed.png)
 
 ## Status
 
@@ -21,49 +21,54 @@ branch (39d72ba, from a setup miss of the second routed top). Both levels
 have reached GDS and have run the whole `signoff`. The tile is signed off;
 the top is **not**, so the design is **not signed off**.
 
-The tile (commit fc9d55b, [fourth pass](runs/2026-12-25-fourth-pass.rst))
-ends `SIGNOFF PASS`: setup, hold, port-register skew, clock slew, electrical
-limits, static drop, DRC, LVS, routing, equivalence, gate-level simulation,
-coverage and mutants pass at every corner, and its figures are in
-`runs/signoff.csv`.
+The tile that `make` builds from an empty folder (scripts of d5cf3b8,
+[tile record](runs/2026-12-26-tile-rebuilt.rst)) ends `SIGNOFF PASS`:
+setup +19.8 / +109.6 / +144.6 ps and hold +14.3 / +8.4 / +3.5 ps at
+SS/TT/FF, port-register skew 35.8 / 28.9 / 25.0 ps, clock-pin slew 36.5 ps,
+drop 0.261% (VDD) and 0.208% (VSS), DRC, LVS, routing, equivalence,
+gate-level simulation, coverage and mutants, with its figures in
+`runs/signoff.csv`. check_final, the clock report and scan shift pass on
+it. It takes about 80 minutes, its routes on 14 threads.
 
-The top (scripts of 6ef179c, [sixth pass](runs/2026-12-25-sixth-pass.rst))
+Until then the recorded tile was that of fc9d55b, which passed as well
+([fourth pass](runs/2026-12-25-fourth-pass.rst)) but which `make` cannot
+rebuild. Its placement's mirroring pass turned a different one or two of
+some 14,220 cells from run to run on the same database, and the difference
+grew into another clock tree and another route. The pass is gone from both
+levels (681bb60). Without it the tile needed a step after the clock tree
+builder, which had left a leaf 163 um long (01508c6), a wider setup gate
+before detailed routing (b7ae92c), and an eco stage that may make the last
+register of a failing path SLVT and routes the whole tile after a slew
+split (1c3b25d, d5cf3b8).
+
+The top has not been built on the tile of d5cf3b8 yet. Its recorded
+figures (scripts of 6ef179c, [sixth pass](runs/2026-12-25-sixth-pass.rst))
+and those of the top rebuilt from a clean clone at 2fffe78
+([clean-clone record](runs/2026-12-25-clean-top.rst)) stand on the views of
+the tile of fc9d55b, so `make` cannot rebuild either of them now. The top
 is built to its routed database and then finished there by four stages,
 each on its own extraction: an eco stage (slew, slow clock leaves, hold in
 both modes, then a new detailed route), a clock repeater stage, a balance by
-threshold voltage alone (the clock tree toward the port registers' mean,
-then setup with 60 ps kept into the tiles, then hold), and a hold stage in
-three rounds of one session each (buffers on the last hold misses and
-repeaters on slow wires, the tiles' input pins held to 250 ps, each round
-routed alone; the third round on what the second round's route moved).
-Its `signoff` run (`--record`) passes every check but one: setup at every
-corner in both modes (+9.3 ps at SS), hold at every corner (+4.0 ps at SS,
-+4.1 ps at FF), port-register skew (32.3 / 34.1 / 35.0 ps at SS/TT/FF),
-clock-pin slew (38.9 ps), the electrical limits, DRC (0), LVS, routing,
-equivalence, gate-level simulation, coverage, mutants and power
-(335.5 mW). It ends `SIGNOFF OPEN` on the tool's drop item alone, as the
-tops of b68ee2c and 5d58536 did.
-
-These figures of the top are of a database that `make` does not rebuild
-as it stands. Its placement, clock tree and first routes ran on the third
-tile's views (661599a), and its later stages, run one at a time on the
-database before, on the fourth tile's (fc9d55b), whose Liberty differs in
-area and pin capacitance. A clean `make top-final` at 2fffe78 places the top
-on the fourth tile's views from the start and gives another top. Its own
-final report reads +2.4 ps of setup at SS and +2.4 ps (SS) and +1.1 ps (FF)
-of hold in functional mode, check_final passes, and flat timing with all
-sixteen tiles passes in both modes with no pin over its slew limit. Its
-`signoff` run ends `SIGNOFF OPEN` on the tool's drop item alone, as the
-recorded top's does, with less margin (setup +2.0 ps at SS, hold +1.1 ps at
-FF, port-register skew 41.1 ps)
-([clean-clone record](runs/2026-12-25-clean-top.rst)).
+threshold voltage alone, and a hold stage in three rounds. The top of
+6ef179c passes every check of `signoff` but one: setup at every corner in
+both modes (+9.3 ps at SS), hold (+4.0 ps at SS, +4.1 ps at FF),
+port-register skew (32.3 / 34.1 / 35.0 ps at SS/TT/FF), clock-pin slew
+(38.9 ps), the electrical limits, DRC (0), LVS, routing, equivalence,
+gate-level simulation, coverage, mutants and power (335.5 mW). It ends
+`SIGNOFF OPEN` on the tool's drop item alone, as the clean-clone top does
+(setup +2.0 ps at SS, hold +1.1 ps at FF, port-register skew 41.1 ps). The
+clean-clone top's netlists also passed the bench's handover run, its own
+drop check read 1.021% (VDD) and 0.664% (VSS), and its hand-off views were
+built and read back.
 
 The top's static drop at the tiles is an open item of the tool (its solver
 applies each tile's current at the tile's centre line, still so with
 signoff 1.6d, tried again on this top). The project's own analysis with
 each tile's current along its straps (`make ir-check`,
 [record](runs/2026-12-24-top-ir-standin.rst)) stands in for it: 1.06% (VDD)
-and 0.63% (VSS) on the final top (6ef179c, as on 5d58536) against 1.6%, which with the tile's 0.330% is under 2%.
+and 0.63% (VSS) on the final top (6ef179c, as on 5d58536) against 1.6%,
+which with the tile's 0.330% (fc9d55b; 0.261% on the tile of d5cf3b8) is
+under 2%.
 
 The project's own checks on the top's final files (6ef179c) and the tile's
 (fc9d55b) pass: check_final, the clock report, scan shift through all 36
@@ -73,14 +78,13 @@ both modes at SS and FF (+9.3 ps of setup at SS, +1.8 ps of hold at FF
 inside tile 3) with no pin over its slew limit, the tiles' insides included
 (one input buffer of tile 1 read 322.9 ps on the top of 5d58536).
 
-`make -k signoff` from a clean checkout has not been run to completion.
-The top alone was rebuilt from a clean clone of 2fffe78 with `make
-top-final`, on the routed tile of fc9d55b, in 4.6 hours with its routes on
-14 threads ([clean-clone record](runs/2026-12-25-clean-top.rst)). With the
-tile's 2.5 hours before it and the top's `signoff` beside the own checks
-after it, a whole run would take about 8 hours, over the 4.5 hours that
-such a run may take. Each route of the top costs half an hour whatever it
-carries, so fewer routes are what is left to gain.
+`make -k signoff` from a clean checkout has not been run to completion. It
+would now take about 6.9 hours: the tile's 80 minutes, the top's 4.6 hours
+([clean-clone record](runs/2026-12-25-clean-top.rst), routes on 14
+threads), then the top's `signoff` beside the own checks, about 55 minutes.
+That is over the 4.5 hours that such a run may take. Each route of the top
+costs half an hour whatever it carries, so fewer routes are what is left to
+gain.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -88,16 +92,16 @@ carries, so fewer routes are what is left to gain.
 | Latency, MLSE and DFE | at most 19 + LOOKAHEAD = 23, equal in both modes | 21 and 21 | bench `workload`, 91d81e6 |
 | Handovers in one run of at most 50,000 cycles | 10 each way, bit-exact | 10 and 10 in 48,000 cycles | bench `workload`, 91d81e6 |
 | Look-ahead depth | 4 to 8 | 4 | [depth sweep](runs/2026-12-23-depth-sweep.rst), be6bde4 |
-| Tile cells | about 42,000 (specification, Size) | 42,227 routed | [fourth pass](runs/2026-12-25-fourth-pass.rst), fc9d55b |
-| Tile setup / hold, routed, extracted | 0 ps or better | +12.1 ps (SS) / +2.4 ps (SS), +2.1 ps (FF) | fourth pass, `signoff` PASS, fc9d55b |
+| Tile cells | about 42,000 (specification, Size) | 42,117 routed | [tile record](runs/2026-12-26-tile-rebuilt.rst), d5cf3b8 |
+| Tile setup / hold, routed, extracted | 0 ps or better | +19.8 ps (SS), +109.6 (TT), +144.6 (FF) / +14.3 ps (SS), +8.4 (TT), +3.5 (FF) | tile record, `signoff` PASS, d5cf3b8 |
 | Top setup / hold, routed, extracted | 0 ps or better | +9.3 ps (SS), +138.4 (TT), +209.1 (FF) / +4.0 ps (SS), +8.8 (TT), +4.1 (FF), both modes | [sixth pass](runs/2026-12-25-sixth-pass.rst), `signoff` OPEN (drop item of the tool), 6ef179c |
 | Outline | about 2.5:1, long side east-west | 717.984 x 288.36 um, 2.49:1 | `flow/common/outline.tcl` |
 | Channels between tiles | at most 12 um | 6.48 um | `flow/mlse_top/check_final.tcl`, 6ef179c |
-| Tile utilization | 58% | 57.9% routed | `flow/mlse_tile/check_final.tcl`, fc9d55b |
-| SLVT share | at most 35% per level | tile 25.6%, top 11.2% of cells, routed | check_final, fc9d55b and 6ef179c |
-| Tile static IR drop | at most 0.4% | 0.330% (worst rail) | fourth pass, fc9d55b |
-| Tile DRC, LVS | clean | clean | fourth pass, fc9d55b |
-| Tile clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 294 ps, port skew 35.0 ps (SS), slew 51.4 ps | fourth pass, fc9d55b |
+| Tile utilization | 58% | 57.8% routed | `flow/mlse_tile/check_final.tcl`, d5cf3b8 |
+| SLVT share | at most 35% per level | tile 25.2%, top 11.2% of cells, routed | check_final, d5cf3b8 and 6ef179c |
+| Tile static IR drop | at most 0.4% | 0.261% (VDD), 0.208% (VSS) | tile record, d5cf3b8 |
+| Tile DRC, LVS | clean | clean | tile record, d5cf3b8 |
+| Tile clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | registers 287.7 to 357.2 ps (SS), port skew 35.8 / 28.9 / 25.0 ps (SS/TT/FF), slew 36.5 ps | tile record, d5cf3b8 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants`, 39d72ba |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (with the tile bench) | 9acb1c2 |
 | Coverage | 90% lines and branches | 100% and 100% (tile), 99.7% and 99.2% (top) | `signoff --only coverage`, 39d72ba |
@@ -144,8 +148,8 @@ simulation, and `signoff run --early` at both levels.
 
 `make` builds both levels through placement from the committed files into
 `build/`. Each stage saves a database and reruns only when the content of its
-inputs changes. `make top-final` carries both levels to GDS (about 7
-hours on this machine's 15 cores, the tile's 2.5 and the top's 4.6, most of
+inputs changes. `make top-final` carries both levels to GDS (about 6 hours on this
+machine's 15 cores, the tile's 80 minutes and the top's 4.6 hours, most of
 it in the routers).
 
     make -k signoff
