@@ -211,7 +211,10 @@ Not checked
 
 * The top has not been built on the tile of d5cf3b8. ``make top-final``
   started after the tile's views and had not finished when this record was
-  written; the top of 6ef179c and the clean-clone top stand on the views of
+  written: placement took 4.9 minutes, the clock tree 4.0 and the global
+  route stage 28.3, which ended with no overflow, setup -4.2 ps
+  (``u_mode_ctrl.auto_dfe``) and hold +9.2 ps, and detailed routing was
+  running. The top of 6ef179c and the clean-clone top stand on the views of
   the tile of fc9d55b, which ``make`` no longer builds.
 * The stages after the clock tree (routes, post-route repair, eco) were run
   once at d5cf3b8, not twice, so their repeatability rests on the top's
