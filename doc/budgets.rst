@@ -3,8 +3,8 @@ Tile port budgets
 
 Every input of ``mlse_tile`` goes straight to a port register, and every
 output comes straight from one, so a path across the tile's edge is one
-register in the top and one in the tile. We split the 876.5 ps that the
-903.5 ps cycle leaves after the 27 ps of setup uncertainty between the two.
+register in the top and one in the tile. The 876.5 ps that the
+903.5 ps cycle leaves after the 27 ps of setup uncertainty is split between the two.
 The top's share is the external delay in the tile's constraints, counted
 from the mean clock arrival at the tile's registers. The tile keeps the rest
 for the wire from its pin to the port register, the register's setup and the

@@ -254,7 +254,7 @@ arrays. V6 cuts need 45 nm between them, so the M5 to M8 stacks are generated
 with a cut pitch of 78 nm, and V8 arrays are spread to a 114 nm pitch.
 
 The block's 2% static drop is shared as 0.4% inside a tile and 1.6% in the
-top. We feed the mesh from bumps of 16 um with the bumps of each rail about
+top. The mesh is fed from bumps of 16 um with the bumps of each rail about
 40 um apart. Each bump sits on an M9 strap of its own rail, so each rail's
 bumps fall on every second strap of that rail, 38.88 um apart along x, and in
 rows 38.88 um apart along y, with the VSS array offset by half a pitch in
@@ -352,8 +352,9 @@ outside. A database without the region fails the item. The check does not
 derive the columns again, it holds the routed registers to the boxes that
 the placement script recorded.
 
-We ran it with ``openroad`` on the routed tile of commit 9605a37, and every
-column passed::
+On the routed tile of commit 9605a37, run with ``openroad``, every column
+passed. The last run, ``make check-final`` on the final tile of
+d5cf3b8 (the signed-off tile), printed the same five lines::
 
     PASS column_state0        523 registers inside, 0 outside
     PASS column_state1        523 registers inside, 0 outside
@@ -364,8 +365,8 @@ column passed::
 A state's 523 registers are 109 path-metric bits (8 bits in 14 steps, less
 the 3 that synthesis found constant in steps 0 and 1), 78 survivor bits and
 336 branch-metric bits. The DFE's 74 are two for symbol 0 and eight for each
-of symbols 1 to 9. To see the check fail, we moved one path-metric register
-(``u_trellis.g_step[7].u_acs.g_state[0].pm_q[3]``) into the state1 column in
+of symbols 1 to 9. To see the check fail, one path-metric register
+(``u_trellis.g_step[7].u_acs.g_state[0].pm_q[3]``) was moved into the state1 column in
 a copy of that database. The check then printed
 ``FAIL column_state0 522 registers inside, 1 outside`` and exited with 1.
 
@@ -419,9 +420,9 @@ reference levels and midpoints down to the branch metrics and slicers of
 the steps below. At 26 um only 93 cross. These nets stretch with the columns
 rather than thin out.
 
-We placed the same database once more with the target at the fullest column
+The same database was placed once more with the target at the fullest column
 plus 0.05 (0.60), using ``place.tcl`` of 9605a37 with only that line changed,
-and built its clock tree with ``cts.tcl`` of 9605a37, both in a scratch
+and its clock tree built with ``cts.tcl`` of 9605a37, both in a scratch
 folder:
 
 =============================================  ==============  ==============

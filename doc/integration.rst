@@ -127,9 +127,9 @@ no other file:
      - 292.7
      - 178.7
 
-We read both routed SDC files of the top with OpenSTA on the netlist and
+Both routed SDC files of the top were read with OpenSTA on the netlist and
 SPEF of the final top of 6ef179c, with the tile's models of the same
-corner, and compared the worst slacks with the top's ``signoff`` run on the
+corner, and the worst slacks compared with the top's ``signoff`` run on the
 same database:
 
 ======  ======  ===================  ===================
@@ -240,7 +240,7 @@ above M9 land on it. Inside the block the tiles are blocked on M1 to M5 and the 
 routes over them on M6 and M7.
 
 The block's rows reach its east and west edges and stop one row (0.27 um)
-short of its north and south edges. We suggest the keep-out that the top
+short of its north and south edges. The suggested keep-out is the one that the top
 keeps around its own tiles: 0.54 um east and west, 1.08 um north and south,
 which leaves room for the vias onto the edge pins.
 

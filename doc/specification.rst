@@ -394,7 +394,7 @@ that both back ends add, 699,966 cells are placed. The first estimate of
 28,000 cells a tile and about 460,000 in all left out the branch metrics that
 every trellis step computes for the next symbol, which are a third of a tile.
 
-The tables split each level by RTL unit. We count the units with
+The tables split each level by RTL unit. The units are counted with
 ``yosys -c flow/common/unit_counts.tcl``, which reads ``rtl/*.sv`` of commit
 54863fc with Yosys's built-in ``read_slang``, keeps the hierarchy through
 ``synth`` and counts each module's own cells. These are Yosys's generic gates and

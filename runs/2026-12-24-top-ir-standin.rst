@@ -30,7 +30,7 @@ Stand-in analysis
 
 ``flow/mlse_top/ir_check.tcl`` (target ``ir-check`` in ``flow/ir_check.mk``)
 solves each rail on its own with OpenROAD's ``analyze_power_grid`` on the
-final top database. We ran it with ``make -f flow/ir_check.mk ir-check`` on
+final top database. It was run with ``make -f flow/ir_check.mk ir-check`` on
 4 threads, with ``IR_CHECK_ODB``, ``IR_CHECK_TOP_POWER`` and
 ``IR_CHECK_TILE_POWER`` pointing at copies of the final top database of
 commit 9b5930e (the file that the sign-off run of the top second pass read)

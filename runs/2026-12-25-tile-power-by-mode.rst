@@ -4,7 +4,7 @@ Tile power by detector mode
 The tile clocks its trellis through ten clock gates (``u_gate_mlse[0]`` to
 ``[9]``) and its DFE through two (``u_gate_dfe[0]`` and ``[1]``), enabled by
 ``mlse_en`` and ``dfe_en`` from the mode controller. In steady operation only
-the selected detector's enable is high, and during a handover both are. We
+the selected detector's enable is high, and during a handover both are. This run
 measured the final tile of fc9d55b (42,227 cells, the database that
 ``signoff`` passed) at TT and 903.5 ps in each mode, once with the gates as
 designed and once held open, to find what the gating of the idle detector
@@ -108,7 +108,7 @@ What was not checked
 * Other corners and the CCS models. Only TT NLDM was read.
 * The top. Its power by mode is not measured here, so the level split
   asked for in the hand-off stands for the tile alone.
-* Other workloads. We ran one seed and one channel with no symbol errors,
+* Other workloads. One seed and one channel were run, with no symbol errors,
   and no reference-table updates while tracing. The bench draws each window
   on its own, whereas a tile in the top sees slices of one stream.
 * The handover itself. Its 64 cycles with both detectors running should

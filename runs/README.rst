@@ -118,7 +118,7 @@ built. Commit is the commit whose files made the figures.
      - 0 router violations; deck 0 on 418 of 2,088 windows
      - 25,054 cells of the top's own
      - :doc:`2026-12-24-top-second-pass`
-   * - Top drop of our own, tiles' current along their straps
+   * - Top drop, own analysis, tiles' current along their straps
      - 9b5930e (b769835 for the script)
      - top
      - static drop at TT, per rail
