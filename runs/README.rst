@@ -349,3 +349,36 @@ built. Commit is the commit whose files made the figures.
      - 0 router violations, deck pass
      - 5,536.2
      - :doc:`2026-12-26-tile-rebuilt`
+   * - Top by ``make`` on the tile of d5cf3b8, first final files
+     - d5cf3b8
+     - top
+     - GDS; flat timing FAIL (func SS, -5.1 ps into tile 15 at ``win_data_q[72]``, +42.4 ps in the top alone)
+     - +2.8
+     - 0.0
+     - +3.8 (SS), +1.6 (FF)
+     - 0
+     - 0 router violations
+     -
+     - :doc:`2026-12-26-top-rebuilt`
+   * - Top, final stage with the margin into the tiles again (12 cells to SLVT)
+     - 740722e
+     - top
+     - GDS; whole ``signoff`` run OPEN on the tool's drop item alone (recorded); flat timing and own checks pass
+     - +2.8
+     - 0.0
+     - +3.8 (SS), +1.6 (FF)
+     - 0
+     - 0 router violations, deck pass
+     - 3,969.2 (own cells)
+     - :doc:`2026-12-26-top-rebuilt`
+   * - Power by level and group, tile by detector mode (rebuilt levels)
+     - 740722e
+     - both
+     - top 333.5 mW at TT (own cells 36.8, tiles 296.8); tile by mode 29.08 mW (MLSE), 5.48 mW (DFE)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-26-power`

@@ -9,7 +9,7 @@ tap by sign-sign LMS, picks the detector with a hitless handover, and carries
 a 392-bit transmit pass-through. It is hardened on ASAP7 in two levels,
 `mlse_tile` (placed 16 times) and `mlse_top`.
 
-![Routed top, M6 and M7 (sixth pass, scripts of 6ef179c)](runs/mlse_top_routed.png)
+![Routed top, M6 and M7 (commit 740722e, on the tile of d5cf3b8)](runs/mlse_top_routed.png)
 
 ![Routed tile (commit d5cf3b8)](runs/mlse_tile_routed.png)
 
@@ -18,73 +18,62 @@ a 392-bit transmit pass-through. It is hardened on ASAP7 in two levels,
 The RTL is frozen at commit 54863fc (see the specification's last section),
 with one change allowed after the freeze: `dec_valid` takes the west reset
 branch (39d72ba, from a setup miss of the second routed top). Both levels
-have reached GDS and have run the whole `signoff`. The tile is signed off;
-the top is **not**, so the design is **not signed off**.
+are built by `make` from committed files and have run the whole `signoff`.
+The tile is signed off; the top is **not**, so the design is **not signed
+off**.
 
-The tile that `make` builds from an empty folder (scripts of d5cf3b8,
-[tile record](runs/2026-12-26-tile-rebuilt.rst)) ends `SIGNOFF PASS`:
-setup +19.8 / +109.6 / +144.6 ps and hold +14.3 / +8.4 / +3.5 ps at
-SS/TT/FF, port-register skew 35.8 / 28.9 / 25.0 ps, clock-pin slew 36.5 ps,
-drop 0.261% (VDD) and 0.208% (VSS), DRC, LVS, routing, equivalence,
-gate-level simulation, coverage and mutants, with its figures in
-`runs/signoff.csv`. check_final, the clock report and scan shift pass on
+The tile (scripts of d5cf3b8, built by `make tile-views` from an empty
+folder, [tile record](runs/2026-12-26-tile-rebuilt.rst)) ends `SIGNOFF
+PASS`: setup +19.8 / +109.6 / +144.6 ps and hold +14.3 / +8.4 / +3.5 ps at
+SS/TT/FF, port-register skew 35.8 / 28.9 / 25.0 ps, clock-pin slew
+36.5 ps, drop 0.261% (VDD) and 0.208% (VSS), DRC, LVS, routing,
+equivalence, gate-level simulation, coverage and mutants, with its figures
+in `runs/signoff.csv`. check_final, the clock report and scan shift pass on
 it. It takes about 80 minutes, its routes on 14 threads.
 
-Until then the recorded tile was that of fc9d55b, which passed as well
-([fourth pass](runs/2026-12-25-fourth-pass.rst)) but which `make` cannot
-rebuild. Its placement's mirroring pass turned a different one or two of
-some 14,220 cells from run to run on the same database, and the difference
-grew into another clock tree and another route. The pass is gone from both
-levels (681bb60). Without it the tile needed a step after the clock tree
-builder, which had left a leaf 163 um long (01508c6), a wider setup gate
-before detailed routing (b7ae92c), and an eco stage that may make the last
-register of a failing path SLVT and routes the whole tile after a slew
-split (1c3b25d, d5cf3b8).
-
-The top has not been built on the tile of d5cf3b8 yet. Its recorded
-figures (scripts of 6ef179c, [sixth pass](runs/2026-12-25-sixth-pass.rst))
-and those of the top rebuilt from a clean clone at 2fffe78
-([clean-clone record](runs/2026-12-25-clean-top.rst)) stand on the views of
-the tile of fc9d55b, so `make` cannot rebuild either of them now. The top
-is built to its routed database and then finished there by four stages,
-each on its own extraction: an eco stage (slew, slow clock leaves, hold in
-both modes, then a new detailed route), a clock repeater stage, a balance by
-threshold voltage alone, and a hold stage in three rounds. The top of
-6ef179c passes every check of `signoff` but one: setup at every corner in
-both modes (+9.3 ps at SS), hold (+4.0 ps at SS, +4.1 ps at FF),
-port-register skew (32.3 / 34.1 / 35.0 ps at SS/TT/FF), clock-pin slew
-(38.9 ps), the electrical limits, DRC (0), LVS, routing, equivalence,
-gate-level simulation, coverage, mutants and power (335.5 mW). It ends
-`SIGNOFF OPEN` on the tool's drop item alone, as the clean-clone top does
-(setup +2.0 ps at SS, hold +1.1 ps at FF, port-register skew 41.1 ps). The
-clean-clone top's netlists also passed the bench's handover run, its own
-drop check read 1.021% (VDD) and 0.664% (VSS), and its hand-off views were
-built and read back.
+The top was built by `make top-final` on that tile's views (scripts of
+d5cf3b8, and of 740722e for its final files, [top record](runs/2026-12-26-top-rebuilt.rst)).
+It is routed and then finished on its routed database by four stages, each
+on its own extraction: an eco stage (slew, slow clock leaves, hold in both
+modes, then a new detailed route), a clock repeater stage, a balance by
+threshold voltage alone, and a hold stage in three rounds; the final stage
+gives the paths into the tiles their 60 ps of setup back by Vt swaps.
+Its `signoff` run ends `SIGNOFF OPEN` on the tool's drop item alone (28
+items pass, recorded in `runs/signoff.csv`): setup at every corner in both
+modes (+2.8 / +167.0 / +224.4 ps at SS/TT/FF, shift +67.7 ps at SS), hold
+(+3.8 / +6.8 / +1.6 ps), port-register skew (38.4 / 24.4 / 28.9 ps),
+clock-pin slew (38.4 ps at TT), the electrical limits (worst slew 303.9 ps
+at SS), DRC (0), LVS, routing, equivalence, gate-level simulation,
+coverage, mutants and power (333.5 mW).
 
 The top's static drop at the tiles is an open item of the tool (its solver
 applies each tile's current at the tile's centre line, still so with
-signoff 1.6d, tried again on this top). The project's own analysis with
-each tile's current along its straps (`make ir-check`,
-[record](runs/2026-12-24-top-ir-standin.rst)) stands in for it: 1.06% (VDD)
-and 0.63% (VSS) on the final top (6ef179c, as on 5d58536) against 1.6%,
-which with the tile's 0.330% (fc9d55b; 0.261% on the tile of d5cf3b8) is
-under 2%.
+signoff 1.6d, tried again on this top: 4.27% on VDD and 3.55% on VSS). The project's own analysis
+with each tile's current along its straps (`make ir-check`,
+[record](runs/2026-12-24-top-ir-standin.rst)) stands in for it: 1.02% (VDD)
+and 0.60% (VSS) on this top against 1.6%, which with the tile's 0.261% is under 2%.
 
-The project's own checks on the top's final files (6ef179c) and the tile's
-(fc9d55b) pass: check_final, the clock report, scan shift through all 36
-chains, the four-state reset, the bench's handover run on the netlists, and
-flat timing of the top with all sixteen tiles, which meets setup and hold in
-both modes at SS and FF (+9.3 ps of setup at SS, +1.8 ps of hold at FF
-inside tile 3) with no pin over its slew limit, the tiles' insides included
-(one input buffer of tile 1 read 322.9 ps on the top of 5d58536).
+The project's own checks on the final files of both levels pass:
+check_final, the clock report, flat timing of the top with all sixteen
+tiles (setup +2.8 ps at SS, hold +1.6 ps at FF, no pin over its slew limit,
+the tiles' insides included), scan shift through all 36 chains, the
+four-state reset simulation, the bench's handover run on the netlists (16
+runs with the RTL's FIGURE lines), `make ir-check` and the hand-off views,
+built by `make views` and read back. The first final files of
+this top failed flat timing by 5.1 ps on a path into tile 15, which the top
+alone read at +42.4 ps; 740722e fixed it in the final stage (top record).
 
-`make -k signoff` from a clean checkout has not been run to completion. It
-would now take about 6.9 hours: the tile's 80 minutes, the top's 4.6 hours
-([clean-clone record](runs/2026-12-25-clean-top.rst), routes on 14
-threads), then the top's `signoff` beside the own checks, about 55 minutes.
-That is over the 4.5 hours that such a run may take. Each route of the top
-costs half an hour whatever it carries, so fewer routes are what is left to
-gain.
+`make -k signoff` from a clean checkout has not been run to completion. By
+this run's stage times it takes about 7.2 hours: the tile's 80 minutes, the
+top's 4.9 hours and then the top's `signoff` beside the own checks, about
+an hour (54.5 minutes for `signoff`). That is over the 4.5 hours that such a run may
+take. Each of the top's five routes after detailed routing costs 33 to 37
+minutes whatever it carries, so fewer routes are what is left to gain.
+
+Earlier tops (the sixth pass of 6ef179c, the clean clone of 2fffe78) stood
+on the tile of fc9d55b, whose placement had a mirroring pass that does not
+repeat from run to run; `make` can rebuild neither now. Their records stay
+in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -94,21 +83,21 @@ gain.
 | Look-ahead depth | 4 to 8 | 4 | [depth sweep](runs/2026-12-23-depth-sweep.rst), be6bde4 |
 | Tile cells | about 42,000 (specification, Size) | 42,117 routed | [tile record](runs/2026-12-26-tile-rebuilt.rst), d5cf3b8 |
 | Tile setup / hold, routed, extracted | 0 ps or better | +19.8 ps (SS), +109.6 (TT), +144.6 (FF) / +14.3 ps (SS), +8.4 (TT), +3.5 (FF) | tile record, `signoff` PASS, d5cf3b8 |
-| Top setup / hold, routed, extracted | 0 ps or better | +9.3 ps (SS), +138.4 (TT), +209.1 (FF) / +4.0 ps (SS), +8.8 (TT), +4.1 (FF), both modes | [sixth pass](runs/2026-12-25-sixth-pass.rst), `signoff` OPEN (drop item of the tool), 6ef179c |
+| Top setup / hold, routed, extracted | 0 ps or better | +2.8 ps (SS), +167.0 (TT), +224.4 (FF) / +3.8 ps (SS), +6.8 (TT), +1.6 (FF), both modes | [top record](runs/2026-12-26-top-rebuilt.rst), `signoff` OPEN (drop item of the tool), 740722e |
 | Outline | about 2.5:1, long side east-west | 717.984 x 288.36 um, 2.49:1 | `flow/common/outline.tcl` |
-| Channels between tiles | at most 12 um | 6.48 um | `flow/mlse_top/check_final.tcl`, 6ef179c |
+| Channels between tiles | at most 12 um | 6.48 um | `flow/mlse_top/check_final.tcl`, 740722e |
 | Tile utilization | 58% | 57.8% routed | `flow/mlse_tile/check_final.tcl`, d5cf3b8 |
-| SLVT share | at most 35% per level | tile 25.2%, top 11.2% of cells, routed | check_final, d5cf3b8 and 6ef179c |
+| SLVT share | at most 35% per level | tile 25.2%, top 10.5% of cells, routed | check_final, d5cf3b8 and 740722e |
 | Tile static IR drop | at most 0.4% | 0.261% (VDD), 0.208% (VSS) | tile record, d5cf3b8 |
 | Tile DRC, LVS | clean | clean | tile record, d5cf3b8 |
 | Tile clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | registers 287.7 to 357.2 ps (SS), port skew 35.8 / 28.9 / 25.0 ps (SS/TT/FF), slew 36.5 ps | tile record, d5cf3b8 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants`, 39d72ba |
-| Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (with the tile bench) | 9acb1c2 |
-| Coverage | 90% lines and branches | 100% and 100% (tile), 99.7% and 99.2% (top) | `signoff --only coverage`, 39d72ba |
-| Top static IR drop | at most 1.6% | tool item (4.29% VDD, 3.57% VSS, current at the tiles' centre line); own analysis 1.06% VDD, 0.63% VSS | [IR stand-in](runs/2026-12-24-top-ir-standin.rst), sixth pass, 6ef179c |
-| Top DRC, LVS, routing | clean | clean (0 DRC violations), 0 router violations, power 335.5 mW | sixth pass, 6ef179c |
-| Top clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 764 ps, port skew 32.3 / 34.1 / 35.0 ps (SS/TT/FF), slew 38.9 ps | sixth pass, 6ef179c |
-| Top slew | at most 320 ps | 304.7 ps worst at SS in the top alone; flat timing: no pin over, the tiles' insides included | sixth pass, 6ef179c |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | top's `signoff` run, 740722e |
+| Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (with the tile bench) | tile's `signoff` run, d5cf3b8 |
+| Coverage | 90% lines and branches | 100% and 100% (tile), 99.7% and 99.2% (top) | `signoff` runs, d5cf3b8 and 740722e |
+| Top static IR drop | at most 1.6% | tool item (4.27% VDD, 3.55% VSS, current at the tiles' centre line); own analysis 1.02% VDD, 0.60% VSS | [IR stand-in](runs/2026-12-24-top-ir-standin.rst), top record, 740722e |
+| Top DRC, LVS, routing | clean | clean (0 DRC violations), 0 router violations, power 333.5 mW | top record, 740722e |
+| Top clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 744 ps, port skew 38.4 / 24.4 / 28.9 ps (SS/TT/FF), slew 38.4 ps | top record, 740722e |
+| Top slew | at most 320 ps | 303.9 ps worst at SS in the top alone; flat timing: no pin over, the tiles' insides included | top record, 740722e |
 
 What is open is listed in `signoff/pending` and `tb/pending` where the
 `signoff` command runs, and in [runs/](runs/README.rst).
@@ -148,8 +137,8 @@ simulation, and `signoff run --early` at both levels.
 
 `make` builds both levels through placement from the committed files into
 `build/`. Each stage saves a database and reruns only when the content of its
-inputs changes. `make top-final` carries both levels to GDS (about 6 hours on this
-machine's 15 cores, the tile's 80 minutes and the top's 4.6 hours, most of
+inputs changes. `make top-final` carries both levels to GDS (about 6.2 hours on this
+machine's 15 cores, the tile's 80 minutes and the top's 4.9 hours, most of
 it in the routers).
 
     make -k signoff
@@ -158,7 +147,8 @@ rebuilds both levels to GDS, with the tile's Vt-swap and slew-split stage
 and the top's stages on its routed database (the eco stage: slew, slow
 clock leaves and hold in both modes, then a new detailed route; the clock
 repeater stage; the Vt balance of the clock and of setup and hold; the hold
-stage in three rounds),
+stage in three rounds; Vt swaps in the final stage that give the paths
+into the tiles their setup margin back),
 runs `signoff` on the tile and then the top, and runs the project's own checks: the final-database checks
 (`flow/*/check_final.tcl`), the clock tree figures
 (`flow/common/clock_report.tcl`), scan shift through every chain and the
