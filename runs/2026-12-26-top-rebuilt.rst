@@ -178,3 +178,10 @@ Not checked
 * The final stage's stamp does not cover the SPEF it reads
   (``5_5_hold_3.spef``); it is written by the hold stage, whose database
   the final stage depends on.
+* The final stage's margin swaps repeat the balance stage's setup-swap loop
+  (``duplicates`` pairs ``final.tcl`` with ``balance.tcl``). Moving both to
+  one shared file changes the balance stage's stamp and so reruns the
+  balance and hold stages; it waits for the next change of the layout.
+* Flat timing reads ``dfe_en`` into tile 0 at +3.9 ps where the top alone
+  reads +68.3 ps. The 60 ps that the top keeps into the tiles is an
+  allowance measured on three paths, not a bound.
