@@ -74,20 +74,21 @@ constraints ``flow/mlse_tile/handoff.sdc`` and ``flow/mlse_top/handoff.sdc``.
 ASAP7 has one set of extraction rules, so the SS and FF parasitics are the
 same extraction under two names. Each timing model is written in its own
 OpenROAD session with one corner loaded, because with both corners loaded the
-fast model takes the slow clock-to-output (884 ps in place of 552 ps on
-``dec_data[0]`` of the final top). The models are written from the
-clocks alone, with no driving cell, load or derate: ``write_timing_model``
+fast model takes the slow clock-to-output (877 ps in place of 550 ps on
+``dec_data[0]`` of the final top of 740722e). The models are written from
+the clocks alone, with no driving cell, load or derate: ``write_timing_model``
 would count the clock port's driving cell into every arc. The chip applies
 its own drivers, loads and OCV.
 
 The models are post-processed in two places. The clock insertion delays
-that ``write_timing_model`` gives leave the tiles' own trees out (on the
-final top at SS, 471.2 to 506.4 ps for the rising edge of ``core_clk``,
-against 699.5 to 802.5 ps with them), so both bounds of each
-clock's ``min_clock_tree_path`` and ``max_clock_tree_path`` are written
-again from ``report_clock_latency -include_internal_latency``. The supply
-pins, which the tool writes as inputs, are written as ``pg_pin`` groups with
-a ``voltage_map`` at the library's voltage.
+that ``write_timing_model`` gives leave the tiles' own trees out of the
+largest one (on the final top of 740722e at SS, 499.8 ps for the rising
+edge of ``core_clk``, below the smallest of 684.4 ps, against 800.2 ps with
+them), so both bounds of each clock's ``min_clock_tree_path`` and
+``max_clock_tree_path`` are written again from
+``report_clock_latency -include_internal_latency``. The supply pins, which
+the tool writes as inputs, are written as ``pg_pin`` groups with a
+``voltage_map`` at the library's voltage.
 
 The constraints in ``constraints/`` count every port budget from the mean
 clock arrival at the block's port registers, through ``at_mean_arrival`` of
@@ -108,57 +109,54 @@ no other file:
      - FF (ps)
    * - top
      - core_clk
-     - ``input_data[666]$_DFF_P_/CLK``, both modes
-     - 764.2
-     - 510.6
+     - ``previous_data[348]$_DFF_P_/CLK``, both modes
+     - 743.8
+     - 498.9
    * - top
      - pclk
-     - ``u_apb_slave.prdata[4]$_SDFFCE_PP0P_/CLK``, both modes
-     - 163.9
-     - 98.6
+     - ``u_apb_slave.req_word[3]$_DFFE_PP_/CLK``, both modes
+     - 161.0
+     - 96.8
    * - tile
      - core_clk
-     - ``ref_level_q[117]$_DFF_P_/CLK``, func
-     - 294.5
-     - 179.7
+     - ``u_trellis.g_delay[3].sym_q[22]$_DFF_P_/CLK``, func
+     - 304.8
+     - 183.1
    * - tile
      - core_clk
-     - ``ref_level_q[62]$_DFF_P_/CLK``, shift
-     - 292.7
-     - 178.7
+     - ``ref_level_q[121]$_DFF_P_/CLK``, shift
+     - 282.6
+     - 170.5
 
 Both routed SDC files of the top were read with OpenSTA on the netlist and
-SPEF of the final top of 6ef179c, with the tile's models of the same
-corner, and the worst slacks compared with the top's ``signoff`` run on the
-same database:
+SPEF of the final top of 740722e, with the tile's models of the same
+corner, and the worst slacks were compared with the top's ``signoff`` run on
+the same database:
 
 ======  ======  ===================  ===================
 Mode    Corner  Setup (ps), routed   Hold (ps), routed
                 SDC / ``signoff``    SDC / ``signoff``
 ======  ======  ===================  ===================
-func    SS      +9.3 / +9.3          +4.0 / +4.0
-func    FF      +207.9 / +209.1      +4.1 / +4.1
-shift   SS      +80.7 / +80.7        +4.0 / +4.0
-shift   FF      +420.0 / +420.0      +4.1 / +4.1
+func    SS      +2.8 / +2.8          +3.8 / +3.8
+func    FF      +224.6 / +224.4      +1.6 / +1.6
+shift   SS      +67.7 / +67.7        +3.8 / +3.8
+shift   FF      +413.9 / +413.9      +1.6 / +1.6
 ======  ======  ===================  ===================
 
 The one difference is functional setup at FF, on the path from
 ``sym_valid`` to ``input_valid``. The routed SDC counts that budget from
-``input_data[666]$_DFF_P_/CLK`` at every corner, while ``signoff`` chooses
-the reference register in each corner's own session. At FF it took
-``dec_data[48]$_DFF_P_/CLK``, which the clock reaches 1.2 ps earlier.
+``previous_data[348]$_DFF_P_/CLK`` at every corner, while ``signoff``
+chooses the reference register in each corner's own session. At FF it took
+``u_monitor.symbol_line[82]$_DFF_P_/CLK``, which the clock reaches 0.2 ps
+later.
 
-The views are those of the sixth pass: the tile of commit fc9d55b, signed
-off, and the final top built by the scripts of commit 6ef179c (the hold
-stage in three rounds on the balanced routed top), not signed off. ``make
-views`` wrote them and read them back (60 of 60 items pass). The tables of
-insertion delays and of the model's arcs at the ports are read from these
-views by ``flow/common/view_ranges.py``. Other figures name their run.
-Neither database can be rebuilt by ``make`` now: the tile's placement had a
-mirroring pass that does not repeat from run to run, which d5cf3b8 and the
-commits before it dropped. The tile that ``make`` builds at d5cf3b8 is
-signed off, and the top has not yet been built on it, so these notes keep
-the figures of the pair above until it is.
+The views are those of the tile of commit d5cf3b8, signed off, and the
+final top built on it by the scripts of commit 740722e, not signed off. Both
+databases were rebuilt by ``make``. ``make views`` wrote the views from the
+final folders of the working build, not from copies, and read them back
+(60 of 60 items pass). The tables of insertion delays and of the model's
+arcs at the ports are read from these views by
+``flow/common/view_ranges.py``. Other figures name their run.
 
 Outline and pins
 ----------------
@@ -258,24 +256,28 @@ supply grid. The static drop at sign-off is measured with these sources.
 The block's 2% static drop is shared out as 0.4% inside a tile and 1.6% in
 the top, measured from the bumps. The chip's own drop to the bumps is outside
 that budget. With each tile's current drawn along its straps, the top reads
-1.06% on VDD and 0.63% on VSS on the final top of 6ef179c (as on b68ee2c)
-(``flow/mlse_top/ir_check.tcl``, run record Top static drop with the tiles'
-current along their straps). That analysis takes the top's own cells at
-37.04 mW, from the power table of the final top's ``signoff`` run. At the
-tiles' straps it reads 0.56% on VDD and 0.53% on VSS, so with the tile's own
-0.330% (fc9d55b, against its 0.4%) the two levels add up to about 0.9% at a
-tile's cells. The sign-off tool's own figure for the top is still open
-(`Open items`_).
+1.02% on VDD and 0.60% on VSS on the final top of 740722e
+(``flow/mlse_top/ir_check.tcl`` through ``make ir-check``, run record Top
+static drop with the tiles' current along their straps). That analysis
+takes the top's own cells at 36.77 mW, from the power table of the final
+top's ``signoff`` run. At the tiles' straps it reads 0.55% on VDD and 0.53%
+on VSS, so with the tile's own 0.261% on VDD and 0.208% on VSS (d5cf3b8,
+against its 0.4%) the two levels add up to about 0.8% at a tile's cells.
+The sign-off tool's own figure for the top is still open (`Open items`_).
 
-The block draws 335.5 mW at TT (0.7 V) on the testbench's workload, in the
-``signoff`` run of the final top of 6ef179c. The top's own cells draw
-37.1 mW of it and each tile 18.65 mW, the figure of the tile's own run. That
-workload hands over between the detectors twenty times. A tile on a steady
-detector draws 29.20 mW with the trellis selected and 5.56 mW with the DFE
-selected, at TT on its own bench with valid symbols every cycle (run record
-Tile power by detector mode), so in steady trellis operation the tiles may
-draw more than the 298.4 mW that the sign-off figure gives them. The block's
-power by mode has not been measured.
+The block draws 333.5 mW at TT (0.7 V) on the testbench's workload, in the
+``signoff`` run of the final top of 740722e. The top's own cells draw
+36.8 mW of it and each tile 18.55 mW, the figure of the tile's own run
+(d5cf3b8). That workload hands over between the detectors twenty times. A
+tile on a steady detector draws 29.075 mW with the trellis selected and
+5.476 mW with the DFE selected, with its clock gates as designed, at TT on
+its own bench with valid symbols every cycle (``tests/power/run.sh`` on the
+tile of d5cf3b8, as in the run record Tile power by detector mode). Against
+the same tile with its gates held open, stopping the idle detector saves
+1.122 mW (3.7%) with the trellis selected and 24.723 mW (81.9%) with the DFE
+selected. In steady trellis operation the tiles may therefore draw more than
+the 296.8 mW that the sign-off figure gives them. The block's power by mode
+has not been measured.
 
 Clocks
 ------
@@ -289,15 +291,17 @@ tiles' own trees and without derate, is the clock tree path of each model:
 ==========  ======  ====================  ====================
 Clock       Edge    SS (ps)               FF (ps)
 ==========  ======  ====================  ====================
-core_clk    rise    699.6 to 802.4        463.2 to 545.5
-core_clk    fall    733.7 to 845.5        492.6 to 600.3
-pclk        rise    116.7 to 156.3        75.2 to 108.3
-pclk        fall    121.1 to 163.6        78.5 to 116.6
+core_clk    rise    684.4 to 800.2        458.4 to 527.1
+core_clk    fall    731.3 to 832.0        484.8 to 573.6
+pclk        rise    115.1 to 163.3        74.7 to 106.8
+pclk        fall    119.7 to 170.0        77.9 to 112.9
 ==========  ======  ====================  ====================
 
-The project's own clock report of the same top, with the 5% derates, reads
-776.4 to 845.9 ps at the top's registers and 813.2 to 841.4 ps at the tiles'
-registers at SS (``flow/common/clock_report.tcl``, final top of 6ef179c).
+The project's own clock report of the same top, with the 5% derates, puts
+the latest rising edge at SS at 749.2 to 826.0 ps at the top's registers
+and 813.7 to 839.3 ps at the tiles' registers, and the earliest at FF at
+452.4 to 496.0 ps and 447.7 to 452.2 ps (``flow/common/clock_report.tcl``,
+final top of 740722e).
 
 The chip's clock tree must treat ``core_clk`` and ``pclk`` of each block as
 sinks with these insertion delays, so that the block's port registers see
@@ -305,7 +309,7 @@ the edge together with the neighbours' registers. The port budgets below
 assume it. Time the block with propagated clocks: with an ideal clock,
 OpenSTA takes the clock tree path back out of the model's arcs, the largest
 from a launch and the smallest from a capture, and the result is off by up
-to the spread, 103 ps on the rising and 112 ps on the falling edge at SS.
+to the spread, 116 ps on the rising and 101 ps on the falling edge at SS.
 
 Timing at the ports
 -------------------
@@ -333,29 +337,29 @@ mode at 1.
 The models give the same paths against the clock at the block's pin, with
 the block's own tree inside (the checks and clock-to-output of the model,
 ranges over each group and both edges, clock-to-output at 4 fF, as
-``flow/common/view_ranges.py`` reads them from the sixth-pass views):
+``flow/common/view_ranges.py`` reads them from the views of 740722e):
 
 =================================  ===========================  ===========================
 Ports                              SS (ps)                      FF (ps)
 =================================  ===========================  ===========================
-``sym_data``, ``sym_valid``        setup -589.3 to -357.0,      setup -405.1 to -269.7,
-                                   hold 408.2 to 628.2          hold 301.8 to 432.4
-``txb_in``                         setup -588.3 to -534.3,      setup -395.6 to -381.6,
-                                   hold 583.4 to 627.1          hold 403.7 to 424.1
-APB inputs (``pclk``)              setup 83.4 to 616.5,         setup 8.4 to 323.7,
-                                   hold -227.9 to 31.6          hold -104.5 to 42.1
-``dec_data``, ``dec_valid``        839.5 to 918.8               552.9 to 601.5
-``txb_out``                        868.8 to 901.2               555.1 to 573.0
-APB outputs (``pclk``)             257.2 to 400.3               153.9 to 215.3
+``sym_data``, ``sym_valid``        setup -554.2 to -368.6,      setup -396.1 to -271.4,
+                                   hold 419.1 to 591.0          hold 304.1 to 422.7
+``txb_in``                         setup -572.9 to -494.1,      setup -383.5 to -361.1,
+                                   hold 542.6 to 611.3          hold 384.5 to 411.0
+APB inputs (``pclk``)              setup 49.2 to 624.0,         setup -1.8 to 327.8,
+                                   hold -233.3 to 62.7          hold -104.1 to 57.2
+``dec_data``, ``dec_valid``        805.9 to 898.7               536.5 to 574.1
+``txb_out``                        845.9 to 878.6               541.7 to 558.6
+APB outputs (``pclk``)             250.8 to 414.7               149.1 to 226.2
 =================================  ===========================  ===========================
 
 Three things about the models are easy to miss:
 
 * A model has one clock-to-output table, from the latest path. The earliest
-  path to an output is up to 32.8 ps earlier at SS and 20.8 ps at FF
-  (``scan_out[0]``), and on the APB outputs 22.3 ps at SS and 23.8 ps at
-  FF (``pready``), as the read-back check of the views measures it on the
-  final top of 6ef179c. A hold check at the receiving neighbour on the
+  path to an output is up to 31.9 ps earlier at SS and 20.6 ps at FF
+  (``scan_out[0]``), and on the APB outputs 20.2 ps at SS and 13.1 ps at
+  FF (``pslverr``), as the read-back check of the views measures it on the
+  final top of 740722e. A hold check at the receiving neighbour on the
   model is optimistic by that much, so the FEC decoder's and the APB
   master's hold must keep 25 ps of margin at FF, or be signed off flat with
   the netlist and SPEF.
@@ -452,14 +456,14 @@ Chain          Clock     Flops    Contents
 5 + 2k         core_clk  1,760    tile ``k``, east half
 =============  ========  =======  ==============================================
 
-The lengths are from the scan reports of the fourth pass
-(``build/mlse_top/reports/scan_chains.rpt``,
-``build/mlse_tile/reports/scan_chains.rpt``), and the tile chains' ports were
-traced in the hand-off netlist of the second pass. On the fourth pass the
-shift through all 36 chains (60,044 flops, 2,016 shift cycles,
-``tests/scan/run.sh``) passed on the netlists of the final top of ff19436
-and the tile, as it did on the top of 1a8e55e, and again on the final tops
-of b68ee2c and of 6ef179c (929 s).
+The lengths are from the scan reports of the tile of d5cf3b8 and the top
+of 740722e (``build/mlse_top/reports/scan_chains.rpt``,
+``build/mlse_tile/reports/scan_chains.rpt``), the same as on the passes
+before, and the tile chains' ports were traced in the hand-off netlist of
+the second pass. The shift through all 36 chains (60,044 flops, 2,016 shift
+cycles, ``tests/scan/run.sh``) passed on the netlists of the final top of
+740722e and the tile of d5cf3b8 (1,214 s), as it did on the final tops of
+ff19436, 1a8e55e, b68ee2c and 6ef179c.
 
 Eight lanes
 -----------
@@ -515,29 +519,30 @@ and holds it to the layout, with ``flow/common/check_views.tcl`` and
   as many tiles as the netlist and the metals that the LEF blocks.
 
 The 5 ps follow from how the model is built. The checks are copied from the
-netlist and agree to 0.00 ps. The clock-to-output table is the output
-driver's own table, shifted by the path's delay and indexed by the outside
-load alone, so it leaves out the driver's delay into its own wire inside the
-block: the model reads up to 2.1 ps early at SS and 1.9 ps at FF on the top,
-1.2 ps on the tile (final top of 6ef179c, tile fc9d55b). 5 ps keeps that
-inside the budget with room for a longer output wire, and is below the 8 ps
-hold uncertainty. The check fails on bad views, as recorded in the run record
+netlist and agree to within 0.6 ps (the setup of ``test_mode`` on the top
+at SS). The clock-to-output table is the output driver's own table, shifted
+by the path's delay and indexed by the outside load alone, so it leaves out
+the driver's delay into its own wire inside the block: the model reads up
+to 2.3 ps early at SS and 2.0 ps at FF on the top, 1.3 ps on the tile
+(final top of 740722e, tile d5cf3b8). 5 ps keeps that inside the budget
+with room for a longer output wire, and is below the 8 ps hold
+uncertainty. The check fails on bad views, as recorded in the run record
 Hand-off views.
 
 Open items
 ----------
 
-These are the items of the sixth pass. The tile (commit fc9d55b) ended
-``SIGNOFF PASS`` in a whole ``signoff`` run and has no open item: setup
-+12.1 ps at SS, hold +2.4 ps at SS and +2.1 ps at FF, port-register skew
-35.0 ps, clock-pin slew 51.4 ps at TT, static drop 0.330% and 18.65 mW. The
-final top (scripts of 6ef179c) ends its ``signoff`` run ``SIGNOFF OPEN``.
-It meets setup at every corner in both modes (+9.3 ps at SS), hold at every
-corner (+4.0 ps at SS, +4.1 ps at FF), port-register skew (35.0 ps at FF)
-and the clock-pin slew at every corner, the electrical limits (worst slew
-304.7 ps at SS), DRC (0 violations), LVS and routing, and flat timing with
-all sixteen tiles passes, the slew inside the tiles included. It is not
-signed off on one item:
+These are the items of the tile of commit d5cf3b8 and the top built on it
+by the scripts of 740722e. The tile ended ``SIGNOFF PASS`` in a whole
+``signoff`` run and has no open item: setup +19.8 ps at SS, hold +14.3 ps at
+SS and +3.5 ps at FF, port-register skew 35.8 ps, clock-pin slew 36.5 ps at
+TT, static drop 0.261% and 18.55 mW. The final top ends its ``signoff`` run
+``SIGNOFF OPEN``. It meets setup at every corner in both modes (+2.8 ps at
+SS), hold at every corner (+3.8 ps at SS, +1.6 ps at FF), port-register
+skew (38.4 ps at SS) and the clock-pin slew at every corner, the electrical
+limits (worst slew 303.9 ps at SS), DRC (0 violations), LVS and routing, and
+flat timing with all sixteen tiles passes, the slew inside the tiles
+included. It is not signed off on one item:
 
 .. list-table::
    :header-rows: 1
@@ -547,22 +552,22 @@ signed off on one item:
      - Figure
      - What it means for integration
    * - Static drop, top
-     - 4.29% (VDD) and 3.57% (VSS) at the tiles' nodes against 1.6%
+     - 4.27% (VDD) and 3.55% (VSS) at the tiles' nodes against 1.6%
      - The sign-off tool puts each tile's current at its centre line. The
-       project's own analysis with the current along the straps reads 1.06%
-       and 0.63% on the final top (TT power, ideal bumps), which the open
-       item lists as the stand-in. With the tile's 0.330% the block stays
+       project's own analysis with the current along the straps reads 1.02%
+       and 0.60% on the final top (TT power, ideal bumps), which the open
+       item lists as the stand-in. With the tile's 0.261% the block stays
        inside its 2%.
 
 The six input buffers of tiles 0 and 15 over the slew limit in flat timing
 of the fifth-pass top of b68ee2c (worst 386 ps at SS), and the one of tile 1
 on the top of 5d58536 (322.9 ps), pass on this top.
 
-The hand-off views and their check ran on copies of the final folders of the
-tile of fc9d55b and the top of 6ef179c and of the tile's views
-(``build/handoff_src``), with ``make views`` pointed at them through the
-``HANDOFF_*`` variables. Their databases, GDS and tile views are by checksum
-those that each level's ``signoff`` run read. Every item of the check passed.
+The hand-off views and their check ran with ``make views`` on the final
+folders of the tile of d5cf3b8 and the top of 740722e and on the tile's
+views, in the working build. Their databases, GDS and tile views are by
+checksum those that each level's ``signoff`` run read. Every item of the
+check passed.
 ``make views`` has not yet run inside ``make signoff``. The chip-level items
 above (clock balancing to the insertion delays, hold margin on the model's
 outputs, the lanes' pitch) have not been tried at chip level.
