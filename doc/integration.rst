@@ -571,3 +571,11 @@ check passed.
 ``make views`` has not yet run inside ``make signoff``. The chip-level items
 above (clock balancing to the insertion delays, hold margin on the model's
 outputs, the lanes' pitch) have not been tried at chip level.
+
+The tile's routed shift SDC counts its port budgets from
+``ref_level_q[121]$_DFF_P_/CLK``, which the clock reaches 22 ps before the
+functional reference (282.6 against 304.8 ps at SS). Read with that SDC on
+the tile's netlist and SPEF, shift-mode hold at SS is +0.01 ps at
+``win_data_q[44]/D``, where the tile's ``signoff`` run, which chooses its
+own reference register, reads +14.3 ps. It meets, but with no margin; on
+the tile of fc9d55b the two references were 1.8 ps apart.
