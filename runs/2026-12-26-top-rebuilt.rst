@@ -172,8 +172,11 @@ run of its own; it was not tried.
 Not checked
 -----------
 
-* The stages after the clock tree ran once each; they were not repeated to
-  show that they give the same database again.
+* The stages from the clock tree to the hold stage ran once each; they were
+  not repeated to show that they give the same database again. The final
+  stage was run a second time on the same hold database in a scratch
+  folder: its DEF (but for comment lines), netlist and margin report were
+  identical.
 * ``make signoff`` was not run as a whole, nor from a clean checkout.
 * The final stage's stamp does not cover the SPEF it reads
   (``5_5_hold_3.spef``); it is written by the hold stage, whose database
