@@ -15,13 +15,18 @@ TOP_SDC        := constraints/mlse_top.func.sdc constraints/mlse_top.shift.sdc
 TOP_TILE_VIEWS := build/mlse_tile/views
 TOP_TILE_FILES := $(TOP_TILE_VIEWS)/mlse_tile.lef $(TOP_TILE_VIEWS)/mlse_tile_ss.lib
 TOP_VT         := LVT RVT SLVT
+# The tile's views with a slew limit on each input, which the flow's stages
+# read (flow/mlse_top/tile_limits.py): 250 ps, where the hold stage takes
+# 265 ps at a tile pin and 51 ps more inside stays under the 320 ps limit.
+TOP_TILE_LIMITS := $(TOP_BUILD)/tile_limits
+TOP_TILE_SLEW  := 250
+TOP_TILE_LIMIT_FILES := $(TOP_TILE_LIMITS)/mlse_tile_ss.lib $(TOP_TILE_LIMITS)/mlse_tile_ff.lib
 TOP_SYNTH_NETLIST := $(TOP_BUILD)/synth/1_synth.v
 TOP_PLACED_ODB := $(TOP_BUILD)/3_place.odb
 TOP_CTS_ODB    := $(TOP_BUILD)/4_cts.odb
 TOP_GRT_ODB    := $(TOP_BUILD)/5_1_grt.odb
 TOP_DETAILED_ODB := $(TOP_BUILD)/5_2_route.odb
 TOP_ROUTED_ODB := $(TOP_BUILD)/5_route.odb
-TOP_CLOCK_ODB  := $(TOP_BUILD)/5_3_clock.odb
 TOP_BALANCED_ODB := $(TOP_BUILD)/5_4_balance.odb
 TOP_HOLD_ODB   := $(TOP_BUILD)/5_5_hold.odb
 TOP_FINAL      := $(TOP_BUILD)/final
@@ -38,6 +43,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   MLSE_TILE_VIEWS=$(TOP_TILE_VIEWS) ASAP7_USE_VT="$(TOP_VT)"
 TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/mlse_top/base
 TOP_OPENROAD = env MLSE_TOP_BUILD=$(TOP_BUILD) MLSE_TILE_VIEWS=$(TOP_TILE_VIEWS) MLSE_VT="$(TOP_VT)" \
+  MLSE_TILE_LIMITS=$(TOP_TILE_LIMITS) \
   MLSE_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
   MLSE_TILE_GDS=$(TOP_TILE_GDS) \
   openroad -exit -no_init -threads $(TOP_NUM_CORES)
@@ -68,7 +74,7 @@ $(TOP_BUILD)/stamps/synth.sha: | $(TOP_TILE_FILES)
 $(TOP_BUILD)/stamps/synth.sha: TOP_STAMP_FILES = flow/mlse_top.mk $(TOP_CONFIG) $(TOP_SDC) \
   $(TOP_TILE_FILES) $$($(TOP_ORFS) print-VERILOG_FILES | sed 's|^VERILOG_FILES:||')
 $(TOP_BUILD)/stamps/floorplan.sha: TOP_STAMP_FILES = flow/mlse_top/floorplan.tcl \
-  flow/mlse_top/libraries.tcl flow/common/outline.tcl $(TOP_TILE_FILES)
+  flow/mlse_top/libraries.tcl flow/common/outline.tcl $(TOP_TILE_FILES) flow/mlse_top/tile_limits.py
 $(TOP_BUILD)/stamps/pdn.sha: TOP_STAMP_FILES = flow/mlse_top/pdn.tcl
 $(TOP_BUILD)/stamps/place.sha: TOP_STAMP_FILES = flow/mlse_top/place.tcl flow/common/outline.tcl \
   flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(TOP_SDC) $(TOP_TILE_FILES)
@@ -79,13 +85,13 @@ $(TOP_BUILD)/stamps/route.sha: TOP_STAMP_FILES = flow/mlse_top/route.tcl $(TOP_S
 $(TOP_BUILD)/stamps/detail.sha: TOP_STAMP_FILES = flow/mlse_top/detail_route.tcl
 $(TOP_BUILD)/stamps/eco.sha: TOP_STAMP_FILES = flow/mlse_top/eco.tcl flow/mlse_top/extract.tcl flow/mlse_top/libraries.tcl \
   $(TOP_SDC)
-$(TOP_BUILD)/stamps/clock_eco.sha: TOP_STAMP_FILES = flow/mlse_top/clock_eco.tcl flow/mlse_top/extract.tcl \
-  flow/mlse_top/libraries.tcl $(TOP_SDC)
-$(TOP_BUILD)/stamps/balance.sha: TOP_STAMP_FILES = flow/mlse_top/balance.tcl flow/mlse_top/extract.tcl \
+$(TOP_BUILD)/stamps/balance.sha: TOP_STAMP_FILES = flow/mlse_top/balance.tcl flow/mlse_top/vt_swaps.tcl \
+  flow/mlse_top/extract.tcl \
   flow/mlse_top/libraries.tcl $(TOP_SDC)
 $(TOP_BUILD)/stamps/hold.sha: TOP_STAMP_FILES = flow/mlse_top/hold_eco.tcl flow/mlse_top/extract.tcl \
   flow/mlse_top/libraries.tcl $(TOP_SDC)
-$(TOP_BUILD)/stamps/final.sha: TOP_STAMP_FILES = flow/mlse_top/final.tcl flow/common/routed_picture.py $(TOP_SDC) $(TOP_TILE_GDS)
+$(TOP_BUILD)/stamps/final.sha: TOP_STAMP_FILES = flow/mlse_top/final.tcl flow/mlse_top/vt_swaps.tcl \
+  flow/common/routed_picture.py $(TOP_SDC) $(TOP_TILE_GDS)
 
 # synthesis
 $(TOP_SYNTH_NETLIST): $(TOP_BUILD)/stamps/synth.sha
@@ -95,8 +101,14 @@ $(TOP_SYNTH_NETLIST): $(TOP_BUILD)/stamps/synth.sha
 	cp $(TOP_BUILD)/orfs/reports/asap7/mlse_top/base/synth_stat.txt $(TOP_BUILD)/reports/1_synth_stat.txt
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
+# the tile's views with input slew limits, for the flow's stages
+$(TOP_TILE_LIMIT_FILES): $(TOP_TILE_LIMITS)/mlse_tile_%.lib: $(TOP_TILE_VIEWS)/mlse_tile_%.lib \
+  flow/mlse_top/tile_limits.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/mlse_top/tile_limits.py $(TOP_TILE_SLEW) $< $@
+
 # physical stages
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_SYNTH_NETLIST) $(TOP_BUILD)/stamps/floorplan.sha
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_SYNTH_NETLIST) $(TOP_BUILD)/stamps/floorplan.sha $(TOP_TILE_LIMIT_FILES)
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/2_1_floorplan.log $(TOP_OPENROAD) flow/mlse_top/floorplan.tcl \
 	  > $(TOP_BUILD)/logs/2_1_floorplan.log 2>&1
 
@@ -125,18 +137,14 @@ $(TOP_DETAILED_ODB): $(TOP_GRT_ODB) $(TOP_BUILD)/stamps/detail.sha
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/5_2_route.log $(TOP_OPENROAD) flow/mlse_top/detail_route.tcl \
 	  > $(TOP_BUILD)/logs/5_2_route.log 2>&1
 
-# hold repair on the extracted routed top, both modes
+# repair on the extracted routed top: slew, clock wires, hold in both modes;
+# the whole top routed again
 $(TOP_ROUTED_ODB): $(TOP_DETAILED_ODB) $(TOP_BUILD)/stamps/eco.sha
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/5_3_eco.log $(TOP_OPENROAD) flow/mlse_top/eco.tcl \
 	  > $(TOP_BUILD)/logs/5_3_eco.log 2>&1
 
-# repeaters on slow clock wires, routed alone
-$(TOP_CLOCK_ODB): $(TOP_ROUTED_ODB) $(TOP_BUILD)/stamps/clock_eco.sha
-	$(TOP_TIME) -o $(TOP_BUILD)/logs/5_3_clock.log $(TOP_OPENROAD) flow/mlse_top/clock_eco.tcl \
-	  > $(TOP_BUILD)/logs/5_3_clock.log 2>&1
-
 # clock balance, setup and hold by Vt swaps on the extracted routed top
-$(TOP_BALANCED_ODB): $(TOP_CLOCK_ODB) $(TOP_BUILD)/stamps/balance.sha
+$(TOP_BALANCED_ODB): $(TOP_ROUTED_ODB) $(TOP_BUILD)/stamps/balance.sha
 	$(TOP_TIME) -o $(TOP_BUILD)/logs/5_4_balance.log $(TOP_OPENROAD) flow/mlse_top/balance.tcl \
 	  > $(TOP_BUILD)/logs/5_4_balance.log 2>&1
 

@@ -11,14 +11,14 @@ set reports $build/reports
 set started [clock seconds]
 
 read_top_corners
-read_db $build/5_3_clock.odb
+read_db $build/5_route.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Parasitics, extracted in a session of their own, which keeps the router's
 # patches in this one.
-exec env EXTRACT_DB=$build/5_3_clock.odb EXTRACT_SPEF=$build/5_4_balance.spef \
+exec env EXTRACT_DB=$build/5_route.odb EXTRACT_SPEF=$build/5_4_balance.spef \
   openroad -exit -no_init -threads 4 [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
 read_spef -corner WC $build/5_4_balance.spef
 read_spef -corner BC $build/5_4_balance.spef
@@ -27,26 +27,7 @@ read_sdc $root/constraints/mlse_top.func.sdc
 set_propagated_clock [all_clocks]
 
 set report [open $reports/5_4_balance.rpt w]
-proc slack_summary {} {
-  return [format "setup %.1f ps (TNS %.1f), hold %.1f ps, both corners" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
-proc vt_of {cell} {
-  if {[regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> base vt]} {
-    return [list $base $vt]
-  }
-  return {}
-}
-proc swap_vt {cell vt} {
-  global db
-  lassign [vt_of $cell] base
-  set inst [sta::sta_to_db_inst $cell]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster [$db findMaster ${base}_ASAP7_75t_$vt]
-  $inst setDoNotTouch $held
-}
+source [file dirname [info script]]/vt_swaps.tcl
 
 # Port registers
 # The registers that a path from an input port ends at or a path to an
@@ -247,55 +228,9 @@ puts $report "constraints read again: [slack_summary]"
 # Setup
 # The third routed top missed setup by 55 ps at SS on the wrap-around bits
 # (previous-cycle register over tile 15 to the warm-up register, 690 um
-# through six RVT BUFx16f). Each round swaps every LVT and RVT cell on the
-# data paths within 10 ps of missing to SLVT, unless that takes the worst
-# hold below zero. Paths into a tile keep 60 ps: the tile's timing view
-# times its inside without the 5% derates (write_timing_model left a
-# derated view unchanged on a trial), and flat timing read the broadcast of
-# sel_dfe into tile 0 50 ps worse than the top alone. With 40 ps kept, the
-# fourth-pass top read input_data[8] into tile 15 (win_data[78], five
-# BUFx16f of which four RVT) at +45.7 ps alone and -3.9 ps flat.
-set setup_swaps 0
-for {set round 0} {$round < 20} {incr round} {
-  set paths {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max 60 -sort_by_slack] {
-    set into_tile [expr {[get_property [get_cells -of_objects [get_property $path endpoint]] ref_name] eq "mlse_tile"}]
-    if {[get_property $path slack] < 10 || $into_tile} {
-      lappend paths $path
-    }
-  }
-  if {![llength $paths]} break
-  set candidates [dict create]
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
-      set cell [get_cells -of_objects $pin]
-      set vt [lindex [vt_of $cell] 1]
-      if {$vt in {L R}} {
-        dict set candidates [get_full_name $cell] 1
-      }
-    }
-  }
-  set count 0
-  foreach cell_name [dict keys $candidates] {
-    set cell [get_cells $cell_name]
-    set old [lindex [vt_of $cell] 1]
-    set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    swap_vt $cell SL
-    set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    if {$hold_after < 0 && $hold_after < $hold_before - 0.05} {
-      swap_vt $cell $old
-      continue
-    }
-    incr count
-  }
-  incr setup_swaps $count
-  puts $report "setup round $round: [llength $paths] endpoints within 10 ps (60 ps into a tile), $count cells to SLVT; [slack_summary]"
-  flush $report
-  if {!$count} break
-}
+# through six RVT BUFx16f). Cells on the paths within 10 ps, and on paths
+# into a tile within 60 ps, go to SLVT (vt_swaps.tcl).
+set setup_swaps [setup_swaps $report 0]
 
 # Hold
 # Cells on data paths that miss hold go a step slower (SLVT to LVT to RVT)

@@ -204,6 +204,46 @@ foreach inst $held_cells {
 }
 puts $file "pins over the slew limit after repair: [slew_misses]"
 
+# Clock wires
+# A clock driver moved to its sinks above leaves its input at the end of the
+# wire that it drove before: on the routed top of 740722e, 211 um of mostly
+# M5 from tile 10's tap, 327 to 593 ps of edge at SS, 60 ps late at FF. Such
+# inputs, and the leaf buffers of the builder's trees whose input edge is
+# over 150 ps at SS (up to 181 ps below the taps of tiles 9 and 11), get a
+# repeater halfway along their input wire, on the global route's estimate of
+# the moved wires. That was a stage of its own, with a route of its own,
+# after this one; the hold stage still adds such a repeater where the
+# extracted result needs one.
+set clock_repeaters 0
+foreach pin [get_pins -hierarchical */A] {
+  if {![sta::is_clock $pin] || ![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 150} continue
+  set name [get_full_name $pin]
+  set load [$block findITerm $name]
+  set net [$load getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [[$load getInst] getLocation] load_x load_y
+  set x [expr {($driver_x + $load_x) / 2.0 / [ord::microns_to_dbu 1.0]}]
+  set y [expr {($driver_y + $load_y) / 2.0 / [ord::microns_to_dbu 1.0]}]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name] -location [list $x $y] \
+    -buffer_name clock_repeater -net_name clock_repeater_net
+  $net setDoNotTouch $held
+  puts $file [format "%s: %.1f ps, clock repeater at %.1f %.1f um" $name $slew $x $y]
+  incr clock_repeaters
+}
+foreach net [$block getNets] {
+  if {[string match clock_repeater_net* [$net getName]]} {
+    $net setSigType CLOCK
+    $net setDoNotTouch 1
+  }
+}
+puts $file "clock buffer inputs over 150 ps at SS given a repeater: $clock_repeaters"
+
 # Functional hold
 # Global route left hold misses of up to 41 ps at FF once extracted (435
 # endpoints on the second routed top, previous-cycle windows into the

@@ -20,70 +20,18 @@ set db [ord::get_db]
 # Setup). The hold stage's routes then move wires: on the top of d5cf3b8,
 # input_data[2] into tile 15 (win_data[72], five BUFx16f of which four RVT)
 # read +42.4 ps in the top alone and -5.1 ps in flat timing. The balance
-# stage's setup swaps run again here, on the hold stage's last extraction:
-# every LVT and RVT cell on a path into a tile within 60 ps, or on any path
-# within 10 ps, goes to SLVT, unless that takes the worst hold below zero.
-# A cell of another Vt has the same footprint and pins, so the wires stay
-# as routed and the extraction below is that of the same wires.
+# stage's setup swaps (vt_swaps.tcl) run again here, on the hold stage's
+# last extraction, so the wires stay as routed and the extraction below is
+# that of the same wires.
 read_spef -corner WC $build/5_5_hold_3.spef
 read_spef -corner BC $build/5_5_hold_3.spef
 set ::clock_tree_built 1
 read_sdc $root/constraints/mlse_top.func.sdc
 set_propagated_clock [all_clocks]
-proc slack_summary {} {
-  return [format "setup %.1f ps (TNS %.1f), hold %.1f ps, both corners" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
-proc vt_of {cell} {
-  if {[regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> base vt]} {
-    return [list $base $vt]
-  }
-  return {}
-}
+source [file dirname [info script]]/vt_swaps.tcl
 set margin_report [open $reports/6_final_margin.rpt w]
 puts $margin_report "before: [slack_summary]"
-set margin_swaps 0
-for {set round 0} {$round < 20} {incr round} {
-  set candidates [dict create]
-  set endpoints 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max 60 -sort_by_slack] {
-    set into_tile [expr {[get_property [get_cells -of_objects [get_property $path endpoint]] ref_name] eq "mlse_tile"}]
-    if {[get_property $path slack] >= 10 && !$into_tile} continue
-    incr endpoints
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
-      set cell [get_cells -of_objects $pin]
-      if {[lindex [vt_of $cell] 1] in {L R}} {
-        dict set candidates [get_full_name $cell] 1
-      }
-    }
-  }
-  set count 0
-  foreach cell_name [dict keys $candidates] {
-    set cell [get_cells $cell_name]
-    lassign [vt_of $cell] base old
-    set inst [sta::sta_to_db_inst $cell]
-    set held [$inst isDoNotTouch]
-    set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    $inst setDoNotTouch 0
-    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
-    set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    if {$hold_after < 0 && $hold_after < $hold_before - 0.05} {
-      $inst swapMaster [$db findMaster ${base}_ASAP7_75t_$old]
-    } else {
-      incr count
-      puts $margin_report "  $cell_name to SLVT"
-    }
-    $inst setDoNotTouch $held
-  }
-  incr margin_swaps $count
-  puts $margin_report "round $round: $endpoints endpoints within 10 ps (60 ps into a tile), $count cells to SLVT; [slack_summary]"
-  flush $margin_report
-  if {!$count} break
-}
+set margin_swaps [setup_swaps $margin_report 1]
 puts $margin_report "after: [slack_summary]; $margin_swaps cells to SLVT"
 close $margin_report
 

@@ -21,25 +21,30 @@
 # the fifth pass (5d58536) untouched tile pins moved by -42 to +34 ps
 # (10th to 90th percentile -6 to +6 ps), and the net of ref_level[118],
 # whose one far load got a repeater halfway, rose from 216 to 298 ps at
-# tile 1. So the stage runs in three rounds, each in a session of its own
-# on the extracted result of the one before, and a round with nothing to do
-# passes its database on:
+# tile 1. So the stage runs in rounds, each in a session of its own on the
+# extracted result of the one before, and a round with nothing to do passes
+# its database on:
 #
-# =====  ====  =====================  ======================  ===========
-# Round  Hold  Tile pins over (ps)    Other pins over (ps)    Repeater
-# =====  ====  =====================  ======================  ===========
-# 1      3 ps  300                    300                     halfway
-# 2      1 ps  250                    300                     all loads
-# 3      1 ps  265                    305                     all loads
-# =====  ====  =====================  ======================  ===========
+# =====  ====  =====================  ======================
+# Round  Hold  Tile pins over (ps)    Other pins over (ps)
+# =====  ====  =====================  ======================
+# 1      3 ps  250                    300
+# 2      1 ps  265                    305
+# 3      1 ps  265                    305
+# =====  ====  =====================  ======================
 #
-# With all loads, a net's repeater drives every load over 200 ps (tile pins)
-# or 250 ps (other pins), at their centre, so that the loads left on the old
-# wire are the near ones. 265 ps at a tile pin and 51 ps inside stays under
-# 320 ps. One round with all of the first two rounds' repeaters (260 nets,
-# tile pins over 230 ps) left 165 violations that the router did not
-# resolve in 64 iterations, most within 10 um of a new cell in the north
-# strip.
+# A net's repeater drives every load over 200 ps (tile pins) or 250 ps
+# (other pins), at their centre, so that the loads left on the old wire are
+# the near ones; a net with one such load gets it halfway. 265 ps at a tile
+# pin and 51 ps inside stays under 320 ps. In the scripts of 740722e round 1
+# held tile pins to 300 ps with a repeater halfway and round 2 to 250 ps
+# (130 and 80 nets, 43 and 39 minutes); here that is one round, since the
+# tiles' inputs now have a slew limit of their own in the flow's earlier
+# stages (flow/mlse_top/tile_limits.py), which leaves this stage the pins
+# that rerouting moves. The one-round trial of 0939796 (260 nets) left
+# 165 violations because its router ran a second time in the same session
+# after DRT-1231; routed again in a new session the same database reached 0,
+# which the route below does.
 
 source [file dirname [info script]]/libraries.tcl
 set root [file normalize [file dirname [info script]]/../..]
@@ -249,9 +254,6 @@ proc route_touched {} {
 set file [open $reports/5_5_hold_$round.rpt w]
 if {$round == 1} {
   set hold_margin 3
-  lassign [slow_pins 300 300 300 300] slow_clock slow_data
-} elseif {$round == 2} {
-  set hold_margin 1
   lassign [slow_pins 250 300 200 250] slow_clock slow_data
 } else {
   set hold_margin 1
@@ -316,7 +318,7 @@ dict for {net_name items} $slow_data {
     puts $file [format "%s; left: %.1f ps of setup" $line $setup]
     continue
   }
-  set share [expr {$round > 1 && [llength $names] > 1 ? 1.0 : 0.5}]
+  set share [expr {[llength $names] > 1 ? 1.0 : 0.5}]
   lassign [buffer_loads $names BUFx12f_ASAP7_75t_SL hop_repeater $share] x y
   puts $file [format "%s; repeater at %.1f %.1f um" $line $x $y]
 }

@@ -4,6 +4,22 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set tile_views $::env(MLSE_TILE_VIEWS)
 set vt_tags {RVT R LVT L SLVT SL}
 
+# The tile's timing view of a corner. The flow's stages read the copy with a
+# slew limit on each tile input (flow/mlse_top/tile_limits.py, in
+# MLSE_TILE_LIMITS), so that repair holds the tile's inputs as it holds a
+# cell's; other sessions read the view as written.
+proc tile_liberty {corner} {
+  global tile_views
+  if {[info exists ::env(MLSE_TILE_LIMITS)]} {
+    set lib $::env(MLSE_TILE_LIMITS)/mlse_tile_$corner.lib
+    if {![file exists $lib]} {
+      error "tile view with input slew limits missing: $lib"
+    }
+    return $lib
+  }
+  return $tile_views/mlse_tile_$corner.lib
+}
+
 proc read_top_lefs {} {
   global platform tile_views vt_tags
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -22,7 +38,7 @@ proc read_top_liberty {} {
       read_liberty $lib
     }
   }
-  read_liberty $tile_views/mlse_tile_ss.lib
+  read_liberty [tile_liberty ss]
 }
 
 # Both corners, for the stages from the clock tree on: SS with the tile's slow
@@ -40,6 +56,6 @@ proc read_top_corners {} {
         read_liberty -corner $corner $lib
       }
     }
-    read_liberty -corner $corner $tile_views/mlse_tile_${tile}.lib
+    read_liberty -corner $corner [tile_liberty $tile]
   }
 }
