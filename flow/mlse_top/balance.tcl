@@ -233,40 +233,8 @@ puts $report "constraints read again: [slack_summary]"
 set setup_swaps [setup_swaps $report 0]
 
 # Hold
-# Cells on data paths that miss hold go a step slower (SLVT to LVT to RVT)
-# as long as setup keeps 5 ps, or gets no worse where it has less.
-set hold_swaps 0
-for {set round 0} {$round < 4} {incr round} {
-  set candidates [dict create]
-  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max 0 -sort_by_slack] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
-      set cell [get_cells -of_objects $pin]
-      if {[lindex [vt_of $cell] 1] in {SL L}} {
-        dict set candidates [get_full_name $cell] 1
-      }
-    }
-  }
-  set count 0
-  foreach cell_name [dict keys $candidates] {
-    set cell [get_cells $cell_name]
-    set old [lindex [vt_of $cell] 1]
-    set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    swap_vt $cell [dict get $slower $old]
-    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    if {$setup_after < 5 && $setup_after < $setup_before - 0.05} {
-      swap_vt $cell $old
-      continue
-    }
-    incr count
-  }
-  incr hold_swaps $count
-  puts $report "hold round $round: $count cells a step slower; [slack_summary]"
-  flush $report
-  if {!$count} break
-}
+# Cells on data paths that miss hold go a step slower (vt_swaps.tcl).
+set hold_swaps [hold_swaps $report]
 
 puts $report "after: [slack_summary]"
 puts $report "after: port registers' clock [port_spread]"

@@ -26,6 +26,37 @@ proc swap_vt {cell vt} {
   $inst setDoNotTouch $held
 }
 
+# A swap that is taken back when the worst slack of the other side (max for
+# setup, min for hold) ends below the floor and worse than before. Returns
+# whether the swap stays.
+proc guarded_swap {cell vt side floor} {
+  set old [lindex [vt_of $cell] 1]
+  set before [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  swap_vt $cell $vt
+  set after [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  if {$after < $floor && $after < $before - 0.05} {
+    swap_vt $cell $old
+    return 0
+  }
+  return 1
+}
+
+# Data-path cells of the given Vts on the given paths
+proc path_cells {paths vts} {
+  set candidates [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[lindex [vt_of $cell] 1] in $vts} {
+        dict set candidates [get_full_name $cell] 1
+      }
+    }
+  }
+  return [dict keys $candidates]
+}
+
 # Setup margin
 # Each round swaps every LVT and RVT cell on the data paths within 10 ps of
 # missing, or within 60 ps on a path into a tile, to SLVT, unless that takes
@@ -49,28 +80,9 @@ proc setup_swaps {report list_cells} {
       }
     }
     if {![llength $paths]} break
-    set candidates [dict create]
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
-        set cell [get_cells -of_objects $pin]
-        if {[lindex [vt_of $cell] 1] in {L R}} {
-          dict set candidates [get_full_name $cell] 1
-        }
-      }
-    }
     set count 0
-    foreach cell_name [dict keys $candidates] {
-      set cell [get_cells $cell_name]
-      set old [lindex [vt_of $cell] 1]
-      set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-      swap_vt $cell SL
-      set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-      if {$hold_after < 0 && $hold_after < $hold_before - 0.05} {
-        swap_vt $cell $old
-        continue
-      }
+    foreach cell_name [path_cells $paths {L R}] {
+      if {![guarded_swap [get_cells $cell_name] SL min 0]} continue
       incr count
       if {$list_cells} {
         puts $report "  $cell_name to SLVT"
@@ -78,6 +90,29 @@ proc setup_swaps {report list_cells} {
     }
     incr swaps $count
     puts $report "setup round $round: [llength $paths] endpoints within 10 ps (60 ps into a tile), $count cells to SLVT; [slack_summary]"
+    flush $report
+    if {!$count} break
+  }
+  return $swaps
+}
+
+# Hold
+# Cells on data paths that miss hold go a step slower (SLVT to LVT to RVT)
+# as long as setup keeps 5 ps, or gets no worse where it has less. Returns
+# the number of cells swapped.
+proc hold_swaps {report} {
+  set slower {SL L L R}
+  set swaps 0
+  for {set round 0} {$round < 4} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max 0 -sort_by_slack]
+    set count 0
+    foreach cell_name [path_cells $paths {SL L}] {
+      set cell [get_cells $cell_name]
+      incr count [guarded_swap $cell [dict get $slower [lindex [vt_of $cell] 1]] max 5]
+    }
+    incr swaps $count
+    puts $report "hold round $round: $count cells a step slower; [slack_summary]"
     flush $report
     if {!$count} break
   }
