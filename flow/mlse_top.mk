@@ -86,11 +86,13 @@ $(TOP_BUILD)/stamps/detail.sha: TOP_STAMP_FILES = flow/mlse_top/detail_route.tcl
 $(TOP_BUILD)/stamps/eco.sha: TOP_STAMP_FILES = flow/mlse_top/eco.tcl flow/mlse_top/extract.tcl flow/mlse_top/libraries.tcl \
   $(TOP_SDC)
 $(TOP_BUILD)/stamps/balance.sha: TOP_STAMP_FILES = flow/mlse_top/balance.tcl flow/mlse_top/vt_swaps.tcl \
+  flow/mlse_top/clock_balance.tcl \
   flow/mlse_top/extract.tcl \
   flow/mlse_top/libraries.tcl $(TOP_SDC)
 $(TOP_BUILD)/stamps/hold.sha: TOP_STAMP_FILES = flow/mlse_top/hold_eco.tcl flow/mlse_top/extract.tcl \
   flow/mlse_top/libraries.tcl $(TOP_SDC)
 $(TOP_BUILD)/stamps/final.sha: TOP_STAMP_FILES = flow/mlse_top/final.tcl flow/mlse_top/vt_swaps.tcl \
+  flow/mlse_top/clock_balance.tcl \
   flow/common/routed_picture.py $(TOP_SDC) $(TOP_TILE_GDS)
 
 # synthesis

@@ -14,25 +14,44 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Margin into the tiles, once more after the hold stage
-# The balance stage leaves every path into a tile 60 ps of setup, since the
-# tile's timing view times its inside without the 5% derates (balance.tcl,
-# Setup). The hold stage's routes then move wires: on the top of d5cf3b8,
+# Clock balance and margin, once more after the hold stage
+# The balance stage evens the port registers' clock arrivals and leaves
+# every path into a tile 60 ps of setup (balance.tcl, vt_swaps.tcl,
+# clock_balance.tcl). The hold stage's routes come after it and move wires,
+# and its rounds may add clock repeaters. On the top of d5cf3b8,
 # input_data[2] into tile 15 (win_data[72], five BUFx16f of which four RVT)
-# read +42.4 ps in the top alone and -5.1 ps in flat timing. The balance
-# stage's setup swaps (vt_swaps.tcl) run again here, on the hold stage's
-# last extraction, so the wires stay as routed and the extraction below is
-# that of the same wires.
+# read +42.4 ps in the top alone and -5.1 ps in flat timing. On the top of
+# 709c495 the eco stage had moved a leaf driver (wire14117) to its eight
+# registers, and its routed input wire read 415 ps at SS, 155 ps of delay:
+# the balance stage left the port registers 37.4 ps (SS) and 54.8 ps (FF)
+# from their mean, input_data[449] worst, and the hold stage's first round
+# then put a repeater on that wire. The balance's clock steps and its setup
+# and hold swaps run again here, on the hold stage's last extraction. A
+# clock step that takes the worst hold below zero is taken back, since no
+# buffer can be added here. Vt swaps keep the wires as routed, so the
+# extraction below is that of the same wires.
 read_spef -corner WC $build/5_5_hold_3.spef
 read_spef -corner BC $build/5_5_hold_3.spef
 set ::clock_tree_built 1
 read_sdc $root/constraints/mlse_top.func.sdc
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/vt_swaps.tcl
+source [file dirname [info script]]/clock_balance.tcl
 set margin_report [open $reports/6_final_margin.rpt w]
+set port_pins [port_clock_pins]
 puts $margin_report "before: [slack_summary]"
+puts $margin_report "before: port registers' clock [port_spread]"
+flush $margin_report
+set hold_floor 0
+set tree_swaps [balance_tree $margin_report]
+set clock_swaps [balance_leaves $margin_report]
+read_sdc $root/constraints/mlse_top.func.sdc
+set_propagated_clock [all_clocks]
+puts $margin_report "clock: $tree_swaps tree nodes and $clock_swaps buffers below the taps; [slack_summary]"
 set margin_swaps [setup_swaps $margin_report 1]
-puts $margin_report "after: [slack_summary]; $margin_swaps cells to SLVT"
+set hold_swaps [hold_swaps $margin_report]
+puts $margin_report "after: [slack_summary]; $margin_swaps cells to SLVT, $hold_swaps a step slower"
+puts $margin_report "after: port registers' clock [port_spread]"
 close $margin_report
 
 # Database and DEF
