@@ -314,9 +314,20 @@ dict for {net_name items} $slow_data {
     set setup [expr {min($setup, [get_property [get_pins $name] slack_max])}]
     append line [format " %s %.1f ps" $name $slew]
   }
-  if {$setup < 60} {
+  # A net whose loads have under 60 ps of setup keeps its wire in round 1,
+  # since the repeater adds its own delay. In the later rounds, whose
+  # thresholds are the limits that sign-off and flat timing hold (265 ps
+  # at a tile pin, where the tile's input buffer sees up to 51 ps more,
+  # and 305 ps elsewhere), the repeater goes in whatever the setup, and
+  # the final stage's setup swaps follow: on the top of 3e1a08b round 1
+  # left g_tile[15] win_data[92] at 368.6 ps (59.7 ps of setup) and
+  # hop_3_382/A at 363.0 ps (53.9 ps).
+  if {$setup < 60 && $round == 1} {
     puts $file [format "%s; left: %.1f ps of setup" $line $setup]
     continue
+  }
+  if {$setup < 60} {
+    append line [format "; %.1f ps of setup" $setup]
   }
   set share [expr {[llength $names] > 1 ? 1.0 : 0.5}]
   lassign [buffer_loads $names BUFx12f_ASAP7_75t_SL hop_repeater $share] x y
