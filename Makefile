@@ -60,8 +60,13 @@ check-placed-top: top-place-early
 # Sign-off
 # Both levels to GDS, the signoff command at each (tile first, since the top
 # reads the tile's run), then the project's own checks. Run with -k so that
-# one miss does not hide the rest.
+# one miss does not hide the rest, and with -j2, so that the tile's signoff
+# runs beside the top's flow and the own checks beside the top's signoff.
+# Beside the top's flow the tile's signoff takes 4 threads (with a route of
+# the top's 14 that is 18 on the machine's 15 cores, against 22 with 8); the
+# top's signoff, beside the own checks of 1 to 4 threads each, takes 8.
 SIGNOFF_JOBS ?= 8
+TILE_SIGNOFF_JOBS ?= 4
 TILE_FINAL_V := $(TILE_FINAL)/6_final.v
 TOP_FINAL_V  := $(TOP_FINAL)/6_final.v
 
@@ -71,7 +76,7 @@ TOP_FINAL_V  := $(TOP_FINAL)/6_final.v
 signoff: signoff-tile signoff-top own-checks views
 
 signoff-tile: tile-final
-	signoff run signoff/mlse_tile.toml --out build/signoff/mlse_tile -j $(SIGNOFF_JOBS)
+	signoff run signoff/mlse_tile.toml --out build/signoff/mlse_tile -j $(TILE_SIGNOFF_JOBS)
 
 signoff-top: top-final signoff-tile
 	signoff run signoff/mlse_top.toml --out build/signoff/mlse_top -j $(SIGNOFF_JOBS)

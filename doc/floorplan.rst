@@ -102,27 +102,32 @@ about 700 ps at SS, so placement repairs every net to repeaters at most
 the tile's window budget allows. The repeaters stand in the channels, since
 the tiles have no rows, and the wires run on M6 over the tiles.
 
-The reference levels reach the tiles from repeaters in the north strip, one
-net for four tiles. The tile's timing view sets no slew limit on its inputs,
-so the top's own repair left the far tiles of each group with slow edges:
-on the fourth-pass top 115 nets had loads over 300 ps at SS, up to 725 ps
-at ``g_tile[15]`` ``ref_level[111]``, where each drives one of the tile's
-input buffers, which the 320 ps limit holds. Flat timing counts those pins
-(173 over the limit on that top). The hold stage on the routed top
-(``flow/mlse_top/hold_eco.tcl``) gives each such net one SLVT BUFx12f in the
-north strip for all of its slow loads and routes only the touched nets.
+The reference levels reach the tiles from repeaters in the north strip. Each
+tile input is 20.7 fF (the tile's view), and the tile's view sets no slew
+limit on its inputs, so until the scripts of 272a795 the top's repair never
+saw them: at the placement estimate of the 740722e top 863 tile pins read
+over 250 ps (``g_tile[0]`` ``ref_level[103]`` 687 ps, four tiles behind one
+BUFx24 over 176 um of M2 to M4), and once routed 369 read over 320 ps, up to
+775 ps at ``g_tile[15]`` ``ref_level[103]``, where each drives one of the
+tile's input buffers, which the 320 ps limit holds. Flat timing counts
+those pins. The flow's stages now read a copy of the tile's views with a
+limit of 250 ps on every input (``flow/mlse_top/tile_limits.py``; sign-off,
+the views and the own checks read the views as written), so placement,
+global route and the eco stage buffer these nets like any other.
 
 Inside the tile an input pin drives its input buffer through up to 51 ps
-more of edge, and rerouting moves the edges of wires that the stage did
-not touch by up to about 35 ps, where the router rips up their neighbours.
-The stage therefore runs three rounds, each in a session of its own on the
-extracted result of the round before. The first gives repeaters to pins
-over 300 ps, halfway between driver and loads. The second holds tile pins
-to 250 ps, and its repeater drives every load of the net over 200 ps (tile
-pins) or 250 ps (other pins) from their centre, so that the loads left on
-the old wire are the near ones. The third catches what the second round's
-route moved: tile pins over 265 ps, other pins over 305 ps and hold under
-1 ps. 265 ps at the pin and 51 ps inside stays under the 320 ps limit.
+more of edge, and rerouting moves the edges of wires that a stage did not
+touch by up to about 35 ps, where the router rips up their neighbours. The
+hold stage on the routed top (``flow/mlse_top/hold_eco.tcl``) therefore
+takes what the eco stage's route moved, in rounds of one session each on
+the extracted result of the round before: the first gives a repeater to
+every net with a tile pin over 250 ps or another pin over 300 ps, which
+drives every load of the net over 200 ps (tile pins) or 250 ps (other
+pins) from their centre, so that the loads left on the old wire are the
+near ones; the later rounds catch what a round's route moved: tile pins
+over 265 ps, other pins over 305 ps and hold under 1 ps. 265 ps at the pin
+and 51 ps inside stays under the 320 ps limit. A round with nothing to do
+passes its database on without a route.
 
 Pins
 ----
