@@ -74,16 +74,16 @@ constraints ``flow/mlse_tile/handoff.sdc`` and ``flow/mlse_top/handoff.sdc``.
 ASAP7 has one set of extraction rules, so the SS and FF parasitics are the
 same extraction under two names. Each timing model is written in its own
 OpenROAD session with one corner loaded, because with both corners loaded the
-fast model takes the slow clock-to-output (877 ps in place of 550 ps on
-``dec_data[0]`` of the final top of 740722e). The models are written from
+fast model takes the slow clock-to-output (890 ps in place of 560 ps on
+``dec_data[0]`` of the final top of 144d143). The models are written from
 the clocks alone, with no driving cell, load or derate: ``write_timing_model``
 would count the clock port's driving cell into every arc. The chip applies
 its own drivers, loads and OCV.
 
 The models are post-processed in two places. The clock insertion delays
 that ``write_timing_model`` gives leave the tiles' own trees out of the
-largest one (on the final top of 740722e at SS, 499.8 ps for the rising
-edge of ``core_clk``, below the smallest of 684.4 ps, against 800.2 ps with
+largest one (on the final top of 144d143 at SS, 511.7 ps for the rising
+edge of ``core_clk``, below the smallest of 703.2 ps, against 812.1 ps with
 them), so both bounds of each clock's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` are written again from
 ``report_clock_latency -include_internal_latency``. The supply pins, which
@@ -109,14 +109,14 @@ no other file:
      - FF (ps)
    * - top
      - core_clk
-     - ``previous_data[348]$_DFF_P_/CLK``, both modes
-     - 743.8
-     - 498.9
+     - ``previous_data[671]$_DFF_P_/CLK``, both modes
+     - 757.5
+     - 507.5
    * - top
      - pclk
-     - ``u_apb_slave.req_word[3]$_DFFE_PP_/CLK``, both modes
-     - 161.0
-     - 96.8
+     - ``u_apb_slave.prdata[22]$_DFFE_PP_/CLK``, both modes
+     - 163.1
+     - 98.1
    * - tile
      - core_clk
      - ``u_trellis.g_delay[3].sym_q[22]$_DFF_P_/CLK``, func
@@ -129,7 +129,7 @@ no other file:
      - 170.5
 
 Both routed SDC files of the top were read with OpenSTA on the netlist and
-SPEF of the final top of 740722e, with the tile's models of the same
+SPEF of the final top of 144d143, with the tile's models of the same
 corner, and the worst slacks were compared with the top's ``signoff`` run on
 the same database:
 
@@ -137,26 +137,34 @@ the same database:
 Mode    Corner  Setup (ps), routed   Hold (ps), routed
                 SDC / ``signoff``    SDC / ``signoff``
 ======  ======  ===================  ===================
-func    SS      +2.8 / +2.8          +3.8 / +3.8
-func    FF      +224.6 / +224.4      +1.6 / +1.6
-shift   SS      +67.7 / +67.7        +3.8 / +3.8
-shift   FF      +413.9 / +413.9      +1.6 / +1.6
+func    SS      +4.6 / +4.6          +8.5 / +8.5
+func    FF      +220.9 / +220.0      +2.3 / +2.3
+shift   SS      +99.3 / +99.3        +8.5 / +8.5
+shift   FF      +439.6 / +439.6      +2.3 / +2.3
 ======  ======  ===================  ===================
 
 The one difference is functional setup at FF, on the path from
 ``sym_valid`` to ``input_valid``. The routed SDC counts that budget from
-``previous_data[348]$_DFF_P_/CLK`` at every corner, while ``signoff``
+``previous_data[671]$_DFF_P_/CLK`` at every corner, while ``signoff``
 chooses the reference register in each corner's own session. At FF it took
-``u_monitor.symbol_line[82]$_DFF_P_/CLK``, which the clock reaches 0.2 ps
-later.
+``u_monitor.symbol_line[311]$_DFF_P_/CLK``, whose latest clock arrives
+0.9 ps later. At SS it took ``u_broadcast_east.ref_level[65]$_DFF_P_/CLK``,
+but no worst path at SS starts or ends at a port.
 
 The views are those of the tile of commit d5cf3b8, signed off, and the
-final top built on it by the scripts of commit 740722e, not signed off. Both
-databases were rebuilt by ``make``. ``make views`` wrote the views from the
-final folders of the working build, not from copies, and read them back
-(60 of 60 items pass). The tables of insertion delays and of the model's
-arcs at the ports are read from these views by
-``flow/common/view_ranges.py``. Other figures name their run.
+final top built on it by the scripts of commit 144d143, not signed off. Both
+databases were rebuilt by ``make``. The final folders of both levels and the
+tile's views were copied, and ``make views`` wrote the views from the copies
+and read them back (60 of 60 items pass)::
+
+   make views HANDOFF_TOP_FINAL=build/views144/top_final \
+              HANDOFF_TILE_FINAL=build/views144/tile_final \
+              HANDOFF_TILE_VIEWS=build/views144/tile_views \
+              HANDOFF_OUT=build/handoff144
+
+The tables of insertion delays and of the model's arcs at the ports are read
+from these views by ``flow/common/view_ranges.py``. Other figures name their
+run.
 
 Outline and pins
 ----------------
@@ -259,15 +267,16 @@ that budget. With each tile's current drawn along its straps, the top reads
 1.02% on VDD and 0.60% on VSS on the final top of 740722e
 (``flow/mlse_top/ir_check.tcl`` through ``make ir-check``, run record Top
 static drop with the tiles' current along their straps). That analysis
-takes the top's own cells at 36.77 mW, from the power table of the final
-top's ``signoff`` run. At the tiles' straps it reads 0.55% on VDD and 0.53%
+takes the top's own cells at 36.77 mW, from the power table of that top's
+``signoff`` run. At the tiles' straps it reads 0.55% on VDD and 0.53%
 on VSS, so with the tile's own 0.261% on VDD and 0.208% on VSS (d5cf3b8,
 against its 0.4%) the two levels add up to about 0.8% at a tile's cells.
-The sign-off tool's own figure for the top is still open (`Open items`_).
+``make ir-check`` has not been run on the top of 144d143. The sign-off
+tool's own figure for the top is still open (`Open items`_).
 
-The block draws 333.5 mW at TT (0.7 V) on the testbench's workload, in the
-``signoff`` run of the final top of 740722e. The top's own cells draw
-36.8 mW of it and each tile 18.55 mW, the figure of the tile's own run
+The block draws 333.9 mW at TT (0.7 V) on the testbench's workload, in the
+``signoff`` run of the final top of 144d143. The top's own cells draw
+37.2 mW of it and each tile 18.55 mW, the figure of the tile's own run
 (d5cf3b8). That workload hands over between the detectors twenty times. A
 tile on a steady detector draws 29.075 mW with the trellis selected and
 5.476 mW with the DFE selected, with its clock gates as designed, at TT on
@@ -291,17 +300,17 @@ tiles' own trees and without derate, is the clock tree path of each model:
 ==========  ======  ====================  ====================
 Clock       Edge    SS (ps)               FF (ps)
 ==========  ======  ====================  ====================
-core_clk    rise    684.4 to 800.2        458.4 to 527.1
-core_clk    fall    731.3 to 832.0        484.8 to 573.6
-pclk        rise    115.1 to 163.3        74.7 to 106.8
-pclk        fall    119.7 to 170.0        77.9 to 112.9
+core_clk    rise    703.2 to 812.1        466.8 to 550.8
+core_clk    fall    746.6 to 846.5        493.6 to 604.1
+pclk        rise    118.4 to 153.2        78.8 to 105.2
+pclk        fall    124.8 to 160.1        82.7 to 113.0
 ==========  ======  ====================  ====================
 
 The project's own clock report of the same top, with the 5% derates, puts
-the latest rising edge at SS at 749.2 to 826.0 ps at the top's registers
-and 813.7 to 839.3 ps at the tiles' registers, and the earliest at FF at
-452.4 to 496.0 ps and 447.7 to 452.2 ps (``flow/common/clock_report.tcl``,
-final top of 740722e).
+the latest rising edge at SS at 771.6 to 841.0 ps at the top's registers
+and 828.9 to 851.4 ps at the tiles' registers, and the earliest at FF at
+460.0 to 514.6 ps and 455.5 to 461.1 ps (``flow/common/clock_report.tcl``,
+final top of 144d143).
 
 The chip's clock tree must treat ``core_clk`` and ``pclk`` of each block as
 sinks with these insertion delays, so that the block's port registers see
@@ -309,7 +318,7 @@ the edge together with the neighbours' registers. The port budgets below
 assume it. Time the block with propagated clocks: with an ideal clock,
 OpenSTA takes the clock tree path back out of the model's arcs, the largest
 from a launch and the smallest from a capture, and the result is off by up
-to the spread, 116 ps on the rising and 101 ps on the falling edge at SS.
+to the spread, 109 ps on the rising and 100 ps on the falling edge at SS.
 
 Timing at the ports
 -------------------
@@ -337,34 +346,34 @@ mode at 1.
 The models give the same paths against the clock at the block's pin, with
 the block's own tree inside (the checks and clock-to-output of the model,
 ranges over each group and both edges, clock-to-output at 4 fF, as
-``flow/common/view_ranges.py`` reads them from the views of 740722e):
+``flow/common/view_ranges.py`` reads them from the views of 144d143):
 
 =================================  ===========================  ===========================
 Ports                              SS (ps)                      FF (ps)
 =================================  ===========================  ===========================
-``sym_data``, ``sym_valid``        setup -554.2 to -368.6,      setup -396.1 to -271.4,
-                                   hold 419.1 to 591.0          hold 304.1 to 422.7
-``txb_in``                         setup -572.9 to -494.1,      setup -383.5 to -361.1,
-                                   hold 542.6 to 611.3          hold 384.5 to 411.0
-APB inputs (``pclk``)              setup 49.2 to 624.0,         setup -1.8 to 327.8,
-                                   hold -233.3 to 62.7          hold -104.1 to 57.2
-``dec_data``, ``dec_valid``        805.9 to 898.7               536.5 to 574.1
-``txb_out``                        845.9 to 878.6               541.7 to 558.6
-APB outputs (``pclk``)             250.8 to 414.7               149.1 to 226.2
+``sym_data``, ``sym_valid``        setup -565.7 to -358.1,      setup -398.1 to -277.9,
+                                   hold 403.9 to 603.3          hold 310.3 to 425.2
+``txb_in``                         setup -579.3 to -506.4,      setup -390.6 to -369.9,
+                                   hold 555.2 to 618.1          hold 393.6 to 418.5
+APB inputs (``pclk``)              setup 92.0 to 612.1,         setup 12.6 to 302.3,
+                                   hold -226.9 to 62.3          hold -105.5 to 57.0
+``dec_data``, ``dec_valid``        835.9 to 914.4               550.8 to 585.8
+``txb_out``                        860.4 to 891.1               549.1 to 566.3
+APB outputs (``pclk``)             251.2 to 381.0               150.0 to 215.2
 =================================  ===========================  ===========================
 
 Three things about the models are easy to miss:
 
 * A model has one clock-to-output table, from the latest path. The earliest
-  path to an output is up to 31.9 ps earlier at SS and 20.6 ps at FF
-  (``scan_out[0]``), and on the APB outputs 20.2 ps at SS and 13.1 ps at
+  path to an output is up to 32.1 ps earlier at SS and 21.1 ps at FF
+  (``scan_out[0]``), and on the APB outputs 20.5 ps at SS and 12.6 ps at
   FF (``pslverr``), as the read-back check of the views measures it on the
-  final top of 740722e. A hold check at the receiving neighbour on the
+  final top of 144d143. A hold check at the receiving neighbour on the
   model is optimistic by that much, so the FEC decoder's and the APB
   master's hold must keep 25 ps of margin at FF, or be signed off flat with
   the netlist and SPEF.
 * The models are written without case analysis, so the arcs of a port are the
-  worse of its functional and its scan paths. ``scan_en`` needs 3.5 ns of
+  worse of its functional and its scan paths. ``scan_en`` needs 3.4 ns of
   setup at SS, which only shift mode asks for. Set ``scan_en`` and
   ``test_mode`` to 0 in the chip's functional analysis, as the block's own
   SDC does.
@@ -457,13 +466,13 @@ Chain          Clock     Flops    Contents
 =============  ========  =======  ==============================================
 
 The lengths are from the scan reports of the tile of d5cf3b8 and the top
-of 740722e (``build/mlse_top/reports/scan_chains.rpt``,
+of 144d143 (``build/mlse_top/reports/scan_chains.rpt``,
 ``build/mlse_tile/reports/scan_chains.rpt``), the same as on the passes
 before, and the tile chains' ports were traced in the hand-off netlist of
 the second pass. The shift through all 36 chains (60,044 flops, 2,016 shift
 cycles, ``tests/scan/run.sh``) passed on the netlists of the final top of
-740722e and the tile of d5cf3b8 (1,214 s), as it did on the final tops of
-ff19436, 1a8e55e, b68ee2c and 6ef179c.
+144d143 and the tile of d5cf3b8 (1,330 s), as it did on the final tops of
+ff19436, 1a8e55e, b68ee2c, 6ef179c and 740722e.
 
 Eight lanes
 -----------
@@ -523,8 +532,8 @@ netlist and agree to within 0.6 ps (the setup of ``test_mode`` on the top
 at SS). The clock-to-output table is the output driver's own table, shifted
 by the path's delay and indexed by the outside load alone, so it leaves out
 the driver's delay into its own wire inside the block: the model reads up
-to 2.3 ps early at SS and 2.0 ps at FF on the top, 1.3 ps on the tile
-(final top of 740722e, tile d5cf3b8). 5 ps keeps that inside the budget
+to 2.5 ps early at SS and 2.0 ps at FF on the top, 1.3 ps on the tile
+(final top of 144d143, tile d5cf3b8). 5 ps keeps that inside the budget
 with room for a longer output wire, and is below the 8 ps hold
 uncertainty. The check fails on bad views, as recorded in the run record
 Hand-off views.
@@ -533,14 +542,14 @@ Open items
 ----------
 
 These are the items of the tile of commit d5cf3b8 and the top built on it
-by the scripts of 740722e. The tile ended ``SIGNOFF PASS`` in a whole
+by the scripts of 144d143. The tile ended ``SIGNOFF PASS`` in a whole
 ``signoff`` run and has no open item: setup +19.8 ps at SS, hold +14.3 ps at
 SS and +3.5 ps at FF, port-register skew 35.8 ps, clock-pin slew 36.5 ps at
 TT, static drop 0.261% and 18.55 mW. The final top ends its ``signoff`` run
-``SIGNOFF OPEN``. It meets setup at every corner in both modes (+2.8 ps at
-SS), hold at every corner (+3.8 ps at SS, +1.6 ps at FF), port-register
-skew (38.4 ps at SS) and the clock-pin slew at every corner, the electrical
-limits (worst slew 303.9 ps at SS), DRC (0 violations), LVS and routing, and
+``SIGNOFF OPEN``. It meets setup at every corner in both modes (+4.6 ps at
+SS), hold at every corner (+8.5 ps at SS, +2.3 ps at FF), port-register
+skew (41.3 ps at FF) and the clock-pin slew (37.0 ps at TT), the electrical
+limits (worst slew 296.3 ps at SS), DRC (0 violations), LVS and routing, and
 flat timing with all sixteen tiles passes, the slew inside the tiles
 included. It is not signed off on one item:
 
@@ -555,17 +564,17 @@ included. It is not signed off on one item:
      - 4.27% (VDD) and 3.55% (VSS) at the tiles' nodes against 1.6%
      - The sign-off tool puts each tile's current at its centre line. The
        project's own analysis with the current along the straps reads 1.02%
-       and 0.60% on the final top (TT power, ideal bumps), which the open
-       item lists as the stand-in. With the tile's 0.261% the block stays
+       and 0.60% on the final top of 740722e (TT power, ideal bumps), which
+       the open item lists as the stand-in. With the tile's 0.261% the block stays
        inside its 2%.
 
 The six input buffers of tiles 0 and 15 over the slew limit in flat timing
 of the fifth-pass top of b68ee2c (worst 386 ps at SS), and the one of tile 1
 on the top of 5d58536 (322.9 ps), pass on this top.
 
-The hand-off views and their check ran with ``make views`` on the final
-folders of the tile of d5cf3b8 and the top of 740722e and on the tile's
-views, in the working build. Their databases, GDS and tile views are by
+The hand-off views and their check ran with ``make views`` on copies of the
+final folders of the tile of d5cf3b8 and the top of 144d143 and of the
+tile's views (`Views`_). The copied databases, GDS and tile views are by
 checksum those that each level's ``signoff`` run read. Every item of the
 check passed.
 ``make views`` has not yet run inside ``make signoff``. The chip-level items
