@@ -264,14 +264,13 @@ supply grid. The static drop at sign-off is measured with these sources.
 The block's 2% static drop is shared out as 0.4% inside a tile and 1.6% in
 the top, measured from the bumps. The chip's own drop to the bumps is outside
 that budget. With each tile's current drawn along its straps, the top reads
-1.02% on VDD and 0.60% on VSS on the final top of 740722e
+1.02% on VDD and 0.61% on VSS on the final top of 144d143
 (``flow/mlse_top/ir_check.tcl`` through ``make ir-check``, run record Top
-static drop with the tiles' current along their straps). That analysis
-takes the top's own cells at 36.77 mW, from the power table of that top's
-``signoff`` run. At the tiles' straps it reads 0.55% on VDD and 0.53%
-on VSS, so with the tile's own 0.261% on VDD and 0.208% on VSS (d5cf3b8,
-against its 0.4%) the two levels add up to about 0.8% at a tile's cells.
-``make ir-check`` has not been run on the top of 144d143. The sign-off
+static drop with the tiles' current along their straps), with the top's own
+cells from the power table of that top's ``signoff`` run. At the tiles'
+straps it reads 0.55% on VDD and 0.53% on VSS, so with the tile's own
+0.261% on VDD and 0.208% on VSS (d5cf3b8, against its 0.4%) the two levels
+add up to about 0.8% at a tile's cells. The sign-off
 tool's own figure for the top is still open (`Open items`_).
 
 The block draws 333.9 mW at TT (0.7 V) on the testbench's workload, in the
@@ -564,7 +563,7 @@ included. It is not signed off on one item:
      - 4.27% (VDD) and 3.55% (VSS) at the tiles' nodes against 1.6%
      - The sign-off tool puts each tile's current at its centre line. The
        project's own analysis with the current along the straps reads 1.02%
-       and 0.60% on the final top of 740722e (TT power, ideal bumps), which
+       and 0.61% on the final top of 144d143 (TT power, ideal bumps), which
        the open item lists as the stand-in. With the tile's 0.261% the block stays
        inside its 2%.
 

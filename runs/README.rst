@@ -382,3 +382,14 @@ built. Commit is the commit whose files made the figures.
      -
      -
      - :doc:`2026-12-26-power`
+   * - Top with a slew limit on the tiles' inputs in the flow's stages, no clock repeater stage, clock balance again in the final stage
+     - 144d143
+     - top
+     - GDS in 4.5 hours (three routes after detailed routing, hold round 1 run twice after DRT-1231); whole ``signoff`` run OPEN on the tool's drop item alone (recorded); flat timing and own checks pass
+     - +4.6
+     - 0.0
+     - +8.5 (SS), +2.3 (FF), both modes
+     - 0
+     - 0 router violations, deck pass
+     - 4,159.2 (own cells)
+     - :doc:`2026-12-26-top-fewer-routes`
