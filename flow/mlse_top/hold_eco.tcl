@@ -28,7 +28,7 @@
 # =====  ====  =====================  ======================
 # Round  Hold  Tile pins over (ps)    Other pins over (ps)
 # =====  ====  =====================  ======================
-# 1      3 ps  250                    300
+# 1      3 ps  250                    290
 # 2      1 ps  265                    305
 # 3      1 ps  265                    305
 # =====  ====  =====================  ======================
@@ -45,6 +45,14 @@
 # 165 violations because its router ran a second time in the same session
 # after DRT-1231; routed again in a new session the same database reached 0,
 # which the route below does.
+#
+# Round 1 takes other pins over 290 ps, 15 ps under the later rounds, since on
+# the top of 3bd07fb/82ff089 its route moved u_passthrough.data_out[375]/D,
+# which it had left at 295.5 ps, to 313.7 ps, and round 2 then routed for
+# that pin and the two that round 1 had left for setup (below). On that
+# top's final files hop_7_382/A read 299.8 ps on this stage's extraction and
+# 299.7 ps on sign-off's, so the margin is for the wires that a route moves,
+# not for the extraction.
 
 source [file dirname [info script]]/libraries.tcl
 set root [file normalize [file dirname [info script]]/../..]
@@ -256,8 +264,8 @@ proc route_touched {} {
 set file [open $reports/5_5_hold_$round.rpt w]
 if {$round == 1} {
   set hold_margin 3
-  lassign [slow_pins 250 300 200 250] slow_clock slow_data
-  lassign [slow_pins 265 305 200 250] -> over_limits
+  lassign [slow_pins 250 290 200 250] slow_clock slow_data
+  lassign [slow_pins 265 295 200 250] -> over_limits
 } else {
   set hold_margin 1
   lassign [slow_pins 265 305 200 250] slow_clock slow_data
@@ -304,11 +312,16 @@ dict for {net_name items} $slow_data {
   # A net whose loads have under 60 ps of setup keeps its wire in round 1,
   # since the repeater adds its own delay, unless a pin of it is over the
   # limits that sign-off and flat timing hold (265 ps at a tile pin, where
-  # the tile's input buffer sees up to 51 ps more, and 305 ps elsewhere),
-  # the later rounds' thresholds. Such a net gets its repeater whatever the
-  # setup, and the final stage's setup swaps follow: on the top of 144d143
-  # round 1 left g_tile[15] win_data[92] at 368.6 ps (59.7 ps of setup) and
-  # hop_3_382/A at 363.0 ps (53.9 ps), which round 2 then had to route.
+  # the tile's input buffer sees up to 51 ps more, and 295 ps elsewhere,
+  # 10 ps under the later rounds' 305 ps). Such a net gets its repeater
+  # whatever the setup, and the final stage's setup swaps follow: on the top
+  # of 144d143 round 1 left g_tile[15] win_data[92] at 368.6 ps (59.7 ps of
+  # setup) and hop_3_382/A at 363.0 ps (53.9 ps), which round 2 then had to
+  # route. On the top of 3bd07fb/82ff089 it left u_passthrough.hop_7_384/A
+  # and data_out[384]/D at 304.1 and 304.8 ps (58.9 ps of setup), which its
+  # route took over 305 ps, and their 58.9 ps was the slack of a path
+  # through the next hop's wire at 321.9 ps: once round 1's repeater was on
+  # that wire the same pins read 153.8 ps of setup.
   if {$setup < 60 && $round == 1 && ![dict exists $over_limits $net_name]} {
     puts $file [format "%s; left: %.1f ps of setup" $line $setup]
     continue
