@@ -47,7 +47,11 @@ Changes
   ``TOP_PRELIM_TILE_VIEWS``), and the eco stage and those after it the
   final views; the eco stage first compares the two abstracts (``cmp``,
   which stops ``make`` when a byte differs). In ``make signoff`` the top's
-  flow so starts after about 35 of the tile's 80 minutes.
+  flow so starts after about 35 of the tile's 80 minutes. The rule's
+  ``cmp`` was run once on a bad input, a copy of the final views whose
+  ``SIZE`` line read 137.584 in place of 37.584 um, and stopped with exit
+  status 1 (``... differ: byte 162, line 11``); on the views of d5cf3b8
+  it exits 0.
 - 3bd07fb: each hold round looks for hold after its clock and slew
   repeaters are in. In the 144d143 top four registers below three of round
   1's clock repeaters went from 5.9 to 9.9 ps of hold before the round to
