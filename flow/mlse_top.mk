@@ -83,7 +83,16 @@ $(TOP_BUILD)/stamps/%.sha: top-stamps-force
 	@sha256sum $(TOP_STAMP_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_BUILD)/stamps/synth.sha: | $(TOP_TILE_FILES)
+# A stamp that hashes a file of the tile's waits for it: the stamps are
+# remade on every call, and in a clean checkout make -j2 would otherwise
+# hash the tile's views before the tile's flow has written them (sha256sum
+# stops, and with -k every stage of the top after synthesis is left out).
+$(TOP_BUILD)/stamps/synth.sha $(TOP_BUILD)/stamps/floorplan.sha \
+  $(TOP_BUILD)/stamps/place.sha: | $(TOP_TILE_FILES)
+$(TOP_BUILD)/stamps/cts.sha: | $(TOP_PRELIM_TILE_VIEWS)/mlse_tile_ff.lib
+$(TOP_BUILD)/stamps/eco.sha $(TOP_BUILD)/stamps/balance.sha \
+  $(TOP_BUILD)/stamps/hold.sha: | $(TOP_FINAL_TILE_FILES)
+$(TOP_BUILD)/stamps/final.sha: | $(TOP_TILE_GDS) $(TOP_FINAL_TILE_FILES)
 $(TOP_BUILD)/stamps/synth.sha: TOP_STAMP_FILES = flow/mlse_top.mk $(TOP_CONFIG) $(TOP_SDC) \
   $(TOP_TILE_FILES) $$($(TOP_ORFS) print-VERILOG_FILES | sed 's|^VERILOG_FILES:||')
 $(TOP_BUILD)/stamps/floorplan.sha: TOP_STAMP_FILES = flow/mlse_top/floorplan.tcl \

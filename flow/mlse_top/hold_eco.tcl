@@ -91,16 +91,27 @@ proc func_mode {} {
   read_sdc $root/constraints/mlse_top.func.sdc
 }
 
-# Worst hold and setup slack at a pin over both corners and both modes
-proc pin_slacks {name} {
-  set pin [get_pins $name]
-  set hold [get_property $pin slack_min]
-  set setup [get_property $pin slack_max]
+# Worst hold and setup slack of each pin over both corners and both modes,
+# as a dictionary of {hold setup} by pin name. The pins are read in one
+# mode and then the other, since each switch to the functional mode reads
+# its constraints again and so updates all timing: on the balanced top of
+# 3bd07fb/82ff089 one switch took about 15 s, and switching for each pin
+# and step took round 1 about 20 minutes on its 32 endpoints.
+proc pin_slacks {names} {
+  set slacks [dict create]
+  foreach name $names {
+    set pin [get_pins $name]
+    dict set slacks $name [list [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
   shift_mode
-  set hold [expr {min($hold, [get_property $pin slack_min])}]
-  set setup [expr {min($setup, [get_property $pin slack_max])}]
+  foreach name $names {
+    set pin [get_pins $name]
+    lassign [dict get $slacks $name] hold setup
+    dict set slacks $name [list [expr {min($hold, [get_property $pin slack_min])}] \
+      [expr {min($setup, [get_property $pin slack_max])}]]
+  }
   func_mode
-  return [list $hold $setup]
+  return $slacks
 }
 
 # Endpoints under the given hold slack at SS or FF in either mode
@@ -345,6 +356,12 @@ dict for {net_name items} $slow_data {
 # new cells in the timing graph (their new wires without parasitics).
 set hold_names [hold_endpoints $hold_margin]
 puts $file "register inputs under $hold_margin ps of hold after the repeaters: [llength $hold_names]"
+# Each endpoint gets a buffer in front of it while its hold reads under
+# 10 ps and its setup over 60 ps, at most three; all endpoints take a step
+# together, and their slacks are read again after each step.
+set lines [dict create]
+set added [dict create]
+set pending {}
 foreach name $hold_names {
   # Output ports
   # An output port's hold counts from the port registers' mean clock
@@ -354,19 +371,40 @@ foreach name $hold_names {
   # came up here once round 1's clock repeaters were in, and the stage
   # stopped on it, since a buffer goes in front of a register pin only.
   if {[llength [get_ports -quiet $name]]} {
-    puts $file "$name: output port, left to the final stage"
+    dict set lines $name "$name: output port, left to the final stage"
     continue
   }
-  lassign [pin_slacks $name] hold setup
-  set line [format "%s: hold %.1f ps, setup %.1f ps" $name $hold $setup]
-  set added 0
-  while {$hold < 10 && $setup > 60 && $added < 3} {
-    lassign [buffer_loads [list $name] BUFx2_ASAP7_75t_R hold_buffer 0.9] x y
-    incr added
-    lassign [pin_slacks $name] hold setup
-    append line [format "; buffer at %.1f %.1f um: hold %.1f ps, setup %.1f ps" $x $y $hold $setup]
+  lappend pending $name
+  dict set added $name 0
+}
+set slacks [pin_slacks $pending]
+foreach name $pending {
+  lassign [dict get $slacks $name] hold setup
+  dict set lines $name [format "%s: hold %.1f ps, setup %.1f ps" $name $hold $setup]
+}
+for {set step 1} {$step <= 3 && [llength $pending]} {incr step} {
+  set next {}
+  foreach name $pending {
+    lassign [dict get $slacks $name] hold setup
+    if {$hold < 10 && $setup > 60} {
+      lassign [buffer_loads [list $name] BUFx2_ASAP7_75t_R hold_buffer 0.9] x y
+      dict incr added $name
+      dict append lines $name [format "; buffer at %.1f %.1f um" $x $y]
+      lappend next $name
+    }
   }
-  if {!$added} {
+  set pending $next
+  if {[llength $pending]} {
+    set slacks [pin_slacks $pending]
+    foreach name $pending {
+      lassign [dict get $slacks $name] hold setup
+      dict append lines $name [format ": hold %.1f ps, setup %.1f ps" $hold $setup]
+    }
+  }
+}
+foreach name $hold_names {
+  set line [dict get $lines $name]
+  if {[dict exists $added $name] && ![dict get $added $name]} {
     append line "; left: setup too short for a buffer"
   }
   puts $file $line
