@@ -121,13 +121,17 @@ touch by up to about 35 ps, where the router rips up their neighbours. The
 hold stage on the routed top (``flow/mlse_top/hold_eco.tcl``) therefore
 takes what the eco stage's route moved, in rounds of one session each on
 the extracted result of the round before: the first gives a repeater to
-every net with a tile pin over 250 ps or another pin over 300 ps, which
+every net with a tile pin over 250 ps or another pin over 290 ps, which
 drives every load of the net over 200 ps (tile pins) or 250 ps (other
 pins) from their centre, so that the loads left on the old wire are the
 near ones; the later rounds catch what a round's route moved: tile pins
 over 265 ps, other pins over 305 ps and hold under 1 ps. 265 ps at the pin
-and 51 ps inside stays under the 320 ps limit. A round with nothing to do
-passes its database on without a route. Each round looks for hold after its
+and 51 ps inside stays under the 320 ps limit. The first round's 290 ps
+is 15 ps under the later rounds' threshold because its route moves the
+wires it did not touch (one pass-through pin from 295.5 to 313.7 ps on the
+top of 3bd07fb/82ff089), and it leaves a net whose loads have under 60 ps
+of setup unless a pin of it is over 295 ps (tile pins 265 ps). A round with
+nothing to do passes its database on without a route. Each round looks for hold after its
 repeaters are in, since a repeater on a clock leaf delays that leaf's
 registers: on the top of 144d143 four registers below three of the first
 round's clock repeaters went from 5.9 to 9.9 ps of hold to as little as
