@@ -19,7 +19,12 @@ TILE_PLACED_VIEWS := $(subst /views/,/views_placed/,$(TILE_VIEWS))
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets
 # DONT_USE_CELLS itself, so the full list goes on the command line.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs one job at a time: under make -j2 it inherits
+# the job server, and its two targets of one yosys recipe (1_2_yosys.v and
+# 1_2_yosys.sdc) then ran yosys twice at once on the same files; in a clean
+# make -j2 -k signoff the tile's synthesis stopped on a JSON file that the
+# two had written over each other (mem_dump.py, JSONDecodeError).
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(abspath $(TILE_BUILD)/orfs) \
   NUM_CORES=$(TILE_NUM_CORES) DONT_USE_CELLS="$(TILE_DONT_USE)"
 TILE_RESULTS = $(TILE_BUILD)/orfs/results/asap7/mlse_tile/base

@@ -48,7 +48,12 @@ TOP_TILE_GDS   := build/mlse_tile/final/6_final.gds
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets
 # DONT_USE_CELLS itself, so the full list goes on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs one job at a time: under make -j2 it inherits
+# the job server, and its two targets of one yosys recipe (1_2_yosys.v and
+# 1_2_yosys.sdc) then ran yosys twice at once on the same files; in a clean
+# make -j2 -k signoff the tile's synthesis stopped on a JSON file that the
+# two had written over each other (mem_dump.py, JSONDecodeError).
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs \
   NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   MLSE_TILE_VIEWS=$(TOP_PRELIM_TILE_VIEWS) ASAP7_USE_VT="$(TOP_VT)"
