@@ -15,6 +15,19 @@ a 392-bit transmit pass-through. It is hardened on ASAP7 in two levels,
 
 ## Status
 
+**Release run of 0063716 (clean checkout, `make -j2 -k signoff`, then
+`signoff run --release` at each level), first results.** The tile repeated
+the tile of d5cf3b8 byte for byte in its views and ends `SIGNOFF PASS` in
+`make signoff`, but `SIGNOFF FAIL` at the release on the mutants item
+alone: at a release only the design's own bench counts, and the tile's own
+bench (the top's bench, through tile 0) catches 11 of 20 control-logic
+mutants, against 14. The top reached its final files in 3.4 hours (one
+hold round routed, not two), with setup +4.6 ps and hold +2.5 ps by the
+final stage's own measure. Its `signoff` runs and the own checks had not
+ended when this was written; the figures below are still those of the
+earlier runs that they name. See the [release
+record](runs/2026-12-27-release-1.0.rst).
+
 The RTL is frozen at commit 54863fc (see the specification's last section),
 with one change allowed after the freeze: `dec_valid` takes the west reset
 branch (39d72ba, from a setup miss of the second routed top). Both levels
