@@ -60,7 +60,7 @@ exit status @RC@). Stage times in minutes, from each stage's ``time`` line:
 =====================================  =======  =================================
 Stage                                  Minutes  Beside it
 =====================================  =======  =================================
-Tile to its routed views              30       alone
+Tile to its routed views               30       alone
 Top synthesis, floorplan, grid         0.7      tile post-route
 Top placement, CTS                     8.5      tile post-route
 Top global route (with hold repair)    32.9     tile post-route and eco route
