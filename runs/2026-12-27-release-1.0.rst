@@ -54,8 +54,8 @@ Changes before the run
 Run and stage times
 -------------------
 
-``make -j2 -k signoff`` started at 05:05 and ended at @END@ UTC (@WALL@ hours,
-exit status @RC@). Stage times in minutes, from each stage's ``time`` line:
+``make -j2 -k signoff`` started at 05:05 UTC; its end is given below
+(Status of this record). Stage times in minutes, from each stage's ``time`` line:
 
 =====================================  =======  =================================
 Stage                                  Minutes  Beside it
@@ -70,7 +70,7 @@ Top balance                            1.8
 Top hold round 1                       42.1
 Top hold rounds 2 and 3                2.3      nothing to do
 Top final                              2.5
-Top ``signoff`` and the own checks     @SIGNOFF@
+Top ``signoff`` and the own checks     -        see below
 =====================================  =======  =================================
 
 The top's flow took 3.4 hours from its synthesis (05:36) to its final files
