@@ -264,18 +264,18 @@ supply grid. The static drop at sign-off is measured with these sources.
 The block's 2% static drop is shared out as 0.4% inside a tile and 1.6% in
 the top, measured from the bumps. The chip's own drop to the bumps is outside
 that budget. With each tile's current drawn along its straps, the top reads
-1.02% on VDD and 0.61% on VSS on the final top of 144d143
-(``flow/mlse_top/ir_check.tcl`` through ``make ir-check``, run record Top
-static drop with the tiles' current along their straps), with the top's own
-cells from the power table of that top's ``signoff`` run. At the tiles'
-straps it reads 0.55% on VDD and 0.53% on VSS, so with the tile's own
+1.00% on VDD and 0.66% on VSS on the final top of the release
+(``flow/mlse_top/ir_check.tcl`` through ``make ir-check``, run records Top
+static drop with the tiles' current along their straps and Release 1.0),
+with the top's own cells from the power table of that top's ``signoff``
+run. At the tiles' straps it reads 0.55% on VDD and 0.53% on VSS, so with the tile's own
 0.261% on VDD and 0.208% on VSS (d5cf3b8, against its 0.4%) the two levels
 add up to about 0.8% at a tile's cells. The sign-off
 tool's own figure for the top is still open (`Open items`_).
 
-The block draws 333.9 mW at TT (0.7 V) on the testbench's workload, in the
-``signoff`` run of the final top of 144d143. The top's own cells draw
-37.2 mW of it and each tile 18.55 mW, the figure of the tile's own run
+The block draws 333.5 mW at TT (0.7 V) on the testbench's workload, in the
+``signoff`` run of the release's final top. The top's own cells draw
+36.8 mW of it and each tile 18.55 mW, the figure of the tile's own run
 (d5cf3b8). That workload hands over between the detectors twenty times. A
 tile on a steady detector draws 29.075 mW with the trellis selected and
 5.476 mW with the DFE selected, with its clock gates as designed, at TT on
@@ -540,17 +540,19 @@ Hand-off views.
 Open items
 ----------
 
-These are the items of the tile of commit d5cf3b8 and the top built on it
-by the scripts of 144d143. The tile ended ``SIGNOFF PASS`` in a whole
-``signoff`` run and has no open item: setup +19.8 ps at SS, hold +14.3 ps at
-SS and +3.5 ps at FF, port-register skew 35.8 ps, clock-pin slew 36.5 ps at
-TT, static drop 0.261% and 18.55 mW. The final top ends its ``signoff`` run
-``SIGNOFF OPEN``. It meets setup at every corner in both modes (+4.6 ps at
-SS), hold at every corner (+8.5 ps at SS, +2.3 ps at FF), port-register
-skew (41.3 ps at FF) and the clock-pin slew (37.0 ps at TT), the electrical
-limits (worst slew 296.3 ps at SS), DRC (0 violations), LVS and routing, and
-flat timing with all sixteen tiles passes, the slew inside the tiles
-included. It is not signed off on one item:
+These are the items of release 1.0, commit 0063716, built by ``make -j2 -k
+signoff`` from a clean checkout (run record Release 1.0). The tile, whose
+layout is that of d5cf3b8, ends ``SIGNOFF PASS`` in that run: setup
++19.8 ps at SS, hold +14.3 ps at SS and +3.5 ps at FF, port-register skew
+35.8 ps, clock-pin slew 36.5 ps at TT, static drop 0.261% and 18.55 mW.
+At the release bars it fails on one item, the control-logic mutants that
+its own bench catches (11 of 20, against 14), which says nothing of the
+layout. The final top meets setup at every corner in both modes (+4.6 ps at
+SS), hold at every corner (+11.4 ps at SS, +2.5 ps at FF), port-register
+skew (37.5 ps at FF) and the clock-pin slew (38.5 ps at TT), the electrical
+limits (worst slew 287.3 ps at SS), DRC (0 violations), LVS and routing,
+and flat timing with all sixteen tiles passes, the slew inside the tiles
+included. It is not signed off on these items:
 
 .. list-table::
    :header-rows: 1
@@ -562,21 +564,23 @@ included. It is not signed off on one item:
    * - Static drop, top
      - 4.27% (VDD) and 3.55% (VSS) at the tiles' nodes against 1.6%
      - The sign-off tool puts each tile's current at its centre line. The
-       project's own analysis with the current along the straps reads 1.02%
-       and 0.61% on the final top of 144d143 (TT power, ideal bumps), which
-       the open item lists as the stand-in. With the tile's 0.261% the block stays
-       inside its 2%.
+       project's own analysis with the current along the straps reads 1.00%
+       and 0.66% on the final top of the release (TT power, ideal bumps),
+       which the open item lists as the stand-in. With the tile's 0.261% the
+       block stays inside its 2%.
+   * - Release bars
+     - tile: mutants; top: the drop item and the tile's release
+     - Nothing may be open at a release. The tile's item is a test to
+       write; the layouts are those described here.
 
 The six input buffers of tiles 0 and 15 over the slew limit in flat timing
 of the fifth-pass top of b68ee2c (worst 386 ps at SS), and the one of tile 1
 on the top of 5d58536 (322.9 ps), pass on this top.
 
-The hand-off views and their check ran with ``make views`` on copies of the
-final folders of the tile of d5cf3b8 and the top of 144d143 and of the
-tile's views (`Views`_). The copied databases, GDS and tile views are by
-checksum those that each level's ``signoff`` run read. Every item of the
-check passed.
-``make views`` has not yet run inside ``make signoff``. The chip-level items
+``make views`` ran inside the release's ``make signoff`` on its final
+files, and every item of the check passed (60 of 60). The tables of this
+document that name the top of 144d143 were read from that earlier top's
+views and have not been read again from the release's. The chip-level items
 above (clock balancing to the insertion delays, hold margin on the model's
 outputs, the lanes' pitch) have not been tried at chip level.
 
