@@ -54,8 +54,7 @@ Changes before the run
 Run and stage times
 -------------------
 
-``make -j2 -k signoff`` started at 05:05 UTC; its end is given below
-(Status of this record). Stage times in minutes, from each stage's ``time`` line:
+``make -j2 -k signoff`` started at 05:05 UTC and ended at 10:21 UTC: 18,975 s, 5.3 hours, exit status 2 (from ``signoff-top``, below). Stage times in minutes, from each stage's ``time`` line:
 
 =====================================  =======  =================================
 Stage                                  Minutes  Beside it
@@ -70,7 +69,7 @@ Top balance                            1.8
 Top hold round 1                       42.1
 Top hold rounds 2 and 3                2.3      nothing to do
 Top final                              2.5
-Top ``signoff`` and the own checks     -        see below
+Top ``signoff``                        62       own checks, views
 =====================================  =======  =================================
 
 The top's flow took 3.4 hours from its synthesis (05:36) to its final files
@@ -140,8 +139,98 @@ drives those cases through the top (a reset of the core while windows are
 in flight, a reference write without a load), or the tile's own bench
 becomes ``tests/tile/mlse_tile_tb.sv``. Neither was run here.
 
-Status of this record
----------------------
+The top
+-------
 
-The top's ``signoff`` runs and the own checks were still running when this
-record was first committed; their results follow in the next commit.
+The top's final stage, by its own measure: setup +4.6 ps and hold +2.5 ps
+over both corners, port registers 32.0 ps (SS) and 39.4 ps (FF) from their
+mean after its clock balance (11 buffers swapped), 24 cells to SLVT for the
+paths into the tiles. Hold round 1 took 38 nets for slew, its three clock
+repeaters and 25 hold endpoints (down to -53.3 ps, ``dec_data[123]``/SI),
+as in the run of 3bd07fb/82ff089; round 2 found no hold under 1 ps and no
+pin over its threshold.
+
+``signoff run signoff/mlse_top.toml`` (in ``make signoff``, 12 threads,
+62 minutes beside the own checks) ends ``SIGNOFF FAIL``: 28 passed, open
+``ir``, failed ``levels``.
+
+========  ======  =========  =========  ===========  ===========
+Mode      Corner  Setup      Hold       Output       Output hold
+                  (ps)       (ps)       setup (ps)   (ps)
+========  ======  =========  =========  ===========  ===========
+func      SS      +4.6       +11.4      +275.1       +70.7
+func      TT      +167.4     +10.2      +328.3       +53.1
+func      FF      +219.6     +2.5       +360.1       +33.0
+shift     SS      +96.2      +11.4      +4,701.3     +70.7
+shift     TT      +318.6     +10.2      +4,791.9     +53.1
+shift     FF      +430.6     +2.5       +4,843.4     +33.0
+========  ======  =========  =========  ===========  ===========
+
+TNS is 0 at every corner. Port-register skew 28.3 / 32.8 / 37.5 ps
+(SS/TT/FF, limit 45.2), clock-pin slew 38.5 ps at TT, latency 775 ps (SS
+mean), worst data slew 287.3 ps at SS, DRC 0 (418 windows), LVS clean, 0
+router violations, 30,420 cells (9.4% SLVT), 333.5 mW (own cells: clock
+12.30, sequential 8.29, combinational 16.17, leakage 0.07; tiles 296.75),
+mutants 27 of 30 and 20 of 20, coverage 99.7% of lines and 99.2% of
+branches, record 26 of 26 figures within 2% of ``runs/signoff.csv``.
+
+- ``ir``: 4.27% (VDD) and 3.55% (VSS) at the tiles' nodes, the tool's
+  ``tool:`` row in ``signoff/pending`` (signoff 1.6d, tried again here).
+- ``levels``: "mlse_tile: build/signoff/release_tile/report.json says FAIL".
+  The check read the tile's ``--release`` run, which this record's
+  procedure had written into ``build/signoff/release_tile`` 2 hours
+  before, in place of the tile's ``make signoff`` run in
+  ``build/signoff/mlse_tile``, which says PASS. A run of ``levels`` alone with the tile's release run moved away was not made. In a plain
+  ``make signoff`` no other tile run is there. The tile's release run
+  belongs in a folder of its own outside ``build/signoff`` next time.
+
+Since ``signoff-top`` failed, ``make -k`` left out ``top-ir-check``, which
+depends on it; ``make ir-check`` was then run by hand on the same files.
+
+Own checks and views
+--------------------
+
+In ``make signoff`` (each ``PASS`` line is in the make's log):
+
+- check_final, tile and top: all passed (top: outline 717.984 x 288.360 um,
+  2.490:1, 16 tiles on their grid, channels 6.48 um, SLVT 9.4% of 30,420
+  cells).
+- The clock report at SS and FF for both levels: all passed (16 of 16
+  tiles on ``core_clk``, no sink without an arrival).
+- Scan shift: the tile's 2 chains (3,520 flops, 63 s) and the top's 36
+  chains (60,044 flops, 1,540 s) on the final netlists: PASS.
+- The four-state reset simulation on the final netlists, three seeds: PASS.
+- Flat timing of the top with all sixteen tiles: ``FLAT TIMING PASS``,
+  setup +4.6 ps and hold +2.5 ps in the top, +3.5 ps of hold inside a tile,
+  0 pins over their slew limit.
+- ``make views``: both levels' views written from the final databases and
+  read back, 60 of 60 items pass. The models read up to 32.6 ps (SS) and
+  21.2 ps (FF) above the earliest clock-to-output at ``scan_out[0]``, and
+  20.2 / 12.3 ps at ``pslverr`` (the notes of the check, as in the
+  integration notes).
+- The bench's handover run on the final netlists: PASS, 16 runs (8 tests from random and from all-ones values) on the top's netlist with sixteen copies of the tile's (704,292 cells), with the RTL's FIGURE lines: 96 symbols a cycle, latency 21 in both modes, 10 handovers each way in 48,000 cycles of a 48,838-cycle run (gate bench built in 770 s).
+- ``make ir-check`` (run by hand, see above): PASS, 1.004% on VDD (7.03 mV, at the top's cells) and 0.656% on VSS (4.59 mV) against 1.6%, 0.545% and 0.532% at the tiles' straps (316 s).
+
+Release runs
+------------
+
+- Tile, ``signoff run signoff/mlse_tile.toml --release``: ``SIGNOFF
+  FAIL``, 27 passed, failed ``mutants`` (the tile section).
+- Top, ``signoff run signoff/mlse_top.toml --release`` (12 threads, after
+  the top's ``signoff`` run, beside the last own checks): ``ir`` FAILS (at a release an item on the pending list fails), so the top's release verdict is ``SIGNOFF FAIL``. When this record was committed, 24 other checks had passed (lock with the specification's limits compared, bench, gate-level simulation, coverage, mutants, LVS, slack, clocks, the electrical limits among them) and routing, DRC, ``levels``, goals and record had not yet reported.
+
+The record's figures are not written into ``runs/signoff.csv`` by these
+runs: ``signoff`` refuses ``--record`` with ``--release`` ("CI and releases
+compare figures with the record; write it in a run of its own"), and no
+recording run was made on the release files. ``make signoff``'s runs
+compared their figures with the file: 22 of 22 (tile) and 26 of 26 (top)
+within 2%, the top's from the run of 3bd07fb/82ff089 (setup 4.0 against
+4.6 ps, power 333.53 against 333.51 mW, wire 640,490 against 640,564 um).
+
+Open
+----
+
+- The tile's control-logic mutants by its own bench, for the release bar.
+- The top's drop item (``tool:``), with its stand-in.
+- ``make -j2 -k signoff`` took 5.3 hours (18,975 s), over the 4.5 hours.
+- The top's ``levels`` item in ``make signoff`` (this procedure's fault).

@@ -9,136 +9,108 @@ tap by sign-sign LMS, picks the detector with a hitless handover, and carries
 a 392-bit transmit pass-through. It is hardened on ASAP7 in two levels,
 `mlse_tile` (placed 16 times) and `mlse_top`.
 
-![Routed top, M6 and M7 (commit 144d143, on the tile of d5cf3b8)](runs/mlse_top_routed.png)
+![Routed top, M6 and M7 (release run of commit 0063716)](runs/mlse_top_routed.png)
 
-![Routed tile (commit d5cf3b8)](runs/mlse_tile_routed.png)
+![Routed tile (release run of commit 0063716, the layout of d5cf3b8)](runs/mlse_tile_routed.png)
 
 ## Status
 
-**Release run of 0063716 (clean checkout, `make -j2 -k signoff`, then
-`signoff run --release` at each level), first results.** The tile repeated
-the tile of d5cf3b8 byte for byte in its views and ends `SIGNOFF PASS` in
-`make signoff`, but `SIGNOFF FAIL` at the release on the mutants item
-alone: at a release only the design's own bench counts, and the tile's own
-bench (the top's bench, through tile 0) catches 11 of 20 control-logic
-mutants, against 14. The top reached its final files in 3.4 hours (one
-hold round routed, not two), with setup +4.6 ps and hold +2.5 ps by the
-final stage's own measure. Its `signoff` runs and the own checks had not
-ended when this was written; the figures below are still those of the
-earlier runs that they name. See the [release
-record](runs/2026-12-27-release-1.0.rst).
-
 The RTL is frozen at commit 54863fc (see the specification's last section),
 with one change allowed after the freeze: `dec_valid` takes the west reset
-branch (39d72ba, from a setup miss of the second routed top). Both levels
-are built by `make` from committed files and have run the whole `signoff`.
-The tile is signed off; the top is **not**, so the design is **not signed
-off**.
+branch (39d72ba, from a setup miss of the second routed top).
 
-The tile (scripts of d5cf3b8, built by `make tile-views` from an empty
-folder, [tile record](runs/2026-12-26-tile-rebuilt.rst)) ends `SIGNOFF
-PASS`: setup +19.8 / +109.6 / +144.6 ps and hold +14.3 / +8.4 / +3.5 ps at
-SS/TT/FF, port-register skew 35.8 / 28.9 / 25.0 ps, clock-pin slew
-36.5 ps, drop 0.261% (VDD) and 0.208% (VSS), DRC, LVS, routing,
-equivalence, gate-level simulation, coverage and mutants, with its figures
-in `runs/signoff.csv`. check_final, the clock report and scan shift pass on
-it. It takes about 80 minutes, its routes on 14 threads.
+**Release 1.0 is commit 0063716, and it is not signed off.** A clean clone
+of 0063716, with an empty `build/` and `HOME`, ran `make -j2 -k signoff`,
+and `signoff run --release` ran at each level on its results
+([release record](runs/2026-12-27-release-1.0.rst)). Every figure in this
+section and in the table comes from that run unless it names another.
 
-The top was built by `make top-final` on that tile's views with the scripts
-of 709c495 to 144d143 ([top record](runs/2026-12-26-top-fewer-routes.rst),
-which lists the stages that each ran). Its flow
-stages now read the tile's views with a slew limit of 250 ps on each tile
-input: the view sets none, and on the top before (740722e) 369 tile pins had
-routed over 320 ps, which two hold rounds then repaired. It is routed and
-then finished on its routed database by an eco stage (slew, slow clock
-leaves and clock wires, hold in both modes, then a new detailed route), a
-balance by threshold voltage alone, and a hold stage in rounds (two routes
-here, the first run twice after the router stopped on a pin without an
-access point); the final stage balances the clock once more and gives the
-paths into the tiles their 60 ps of setup back by Vt swaps. The top took
-4.5 hours (4.9 before), 3.7 without the second run of the first hold
-round. Its `signoff` run ends `SIGNOFF OPEN` on the tool's drop item
-alone (28 items pass, recorded in `runs/signoff.csv`): setup at every
-corner in both modes (+4.6 / +164.1 / +220.0 ps at SS/TT/FF, shift +99.3 ps
-at SS), hold (+8.5 / +6.8 / +2.3 ps), port-register skew (33.5 / 25.6 /
-41.3 ps), clock-pin slew (37.0 ps at TT), the electrical limits (worst slew
-296.3 ps at SS), DRC (0), LVS, routing, equivalence, gate-level
-simulation, coverage, mutants and power (333.9 mW).
+- **Tile: `SIGNOFF PASS`** in `make signoff` (27 items; its figures equal
+  the recorded ones of d5cf3b8, whose layout it repeated), and **`SIGNOFF
+  FAIL` at the release** on the mutants item alone: at a release only the
+  design's own bench counts, and the tile's own bench (the top's bench,
+  reaching the tile through tile 0) catches 11 of the 20 control-logic
+  mutants, against 14. The tile's bench (`tests/tile/mlse_tile_tb.sv`)
+  catches the other nine but counts as an extra bench, which a release
+  leaves out. The survivors are in the tile's reset, `test_mode` and
+  port-enable logic.
+- **Top: `SIGNOFF FAIL`** in `make signoff`, on two items. The drop item
+  is open as a fault of the tool (signoff 1.6d applies each tile's current
+  at the tile's centre line: 4.27% on VDD and 3.55% on VSS); the
+  project's own analysis with the current along the tiles' straps stands
+  in (`make ir-check`: 1.00% on VDD and 0.66% on VSS against 1.6%, which with the tile's 0.261% is under 2%). The `levels` item read the tile's release
+  run, which had been written into `build/signoff/release_tile` beside the
+  build and says FAIL, in place of the tile's `make signoff` run, which
+  says PASS. The other 28 items pass: setup at every corner
+  in both modes, hold, port skew, clock slew, the electrical limits, DRC
+  (0), LVS, routing, equivalence, gate-level simulation, coverage, mutants
+  (27 of 30, 20 of 20) and the record (26 of 26 figures within 2%).
+  At the release the top is `SIGNOFF FAIL`: the drop item fails there
+  (an item on the pending list fails at a release); its last checks
+  (routing, DRC, levels, goals, record) had not reported when this was
+  written, and the 24 others had passed.
+- **`make -j2 -k signoff` took 5.3 hours (18,975 s)** from the clean checkout, against
+  the 4.5 hours it may take: the tile 30 minutes to the views that the
+  top's flow reads, the top's flow 3.4 hours to its final files (one hold
+  route, where the run before needed two), the top's `signoff` 62 minutes
+  beside the own checks. Because `signoff-top` failed, make left out
+  `make ir-check`, which then ran on its own (`make ir-check`).
+- **Own checks** on the final files: check_final at both levels, the
+  clock report (SS and FF, both levels), scan shift through all 36 chains
+  of the top (60,044 flops) and both of the tile, the four-state reset
+  simulation (three seeds) and flat timing of the top with all sixteen
+  tiles (setup +4.6 ps, hold +2.5 ps, no pin over its slew limit) pass.
+  So do the hand-off views (`make views`, 60 of 60 read-back items) and
+  the bench's 16 runs on the final netlists (10 handovers each way in
+  48,000 cycles, the RTL's FIGURE lines).
 
-The top's static drop at the tiles is an open item of the tool (its solver
-applies each tile's current at the tile's centre line, still so with
-signoff 1.6d, tried again on this top: 4.27% on VDD and 3.55% on VSS). The project's own analysis
-with each tile's current along its straps (`make ir-check`,
-[record](runs/2026-12-24-top-ir-standin.rst)) stands in for it: 1.02% (VDD)
-and 0.61% (VSS) on this top against 1.6%, which with the tile's 0.261% is under 2%.
+## Release 1.0
 
-The project's own checks on the final files of the top pass: check_final,
-the clock report, flat timing of the top with all sixteen tiles (setup
-+4.6 ps at SS, +12.9 ps on the worst path into a tile, hold +2.3 ps at FF,
-no pin over its slew limit, the tiles' insides included), scan shift
-through all 36 chains, the four-state reset simulation, the bench's handover run on the netlists
-(16 runs with the RTL's FIGURE lines, 10 handovers each way in 48,000
-cycles),
-`make ir-check` and the hand-off views of both levels, built by `make
-views` from copies of the final folders and read back (the top record says
-why). On the tile they ran last on d5cf3b8.
+What is signed off: the tile, by `make signoff`'s `signoff` run (`SIGNOFF
+PASS`), not by the release bars.
 
-`make -j2 -k signoff` from a clean checkout has not been run to
-completion. By the 144d143 top's stage times it takes about 6.7 hours: the
-tile's 80 minutes, the top's 4.5 hours with the tile's `signoff` beside it,
-and the top's `signoff` of about 75 minutes beside the own checks (5.9 hours
-without the second run of a hold round). That is over the 4.5 hours that
-such a run may take. Each route of the top costs two sweeps of the router
-over the whole die, 35 to 54 minutes whatever it carries. Since 3bd07fb the
-top's stages up to its detailed routing read the tile's views after its
-detailed routing, and so run beside the tile's post-route stages; each hold
-round looks for hold after its repeaters; the top's `signoff` runs on 12
-threads. A top built with those scripts (82ff089 for its hold stage) took
-4.0 hours to its final files (its second hold round routed for three
-slew nets and no hold miss, on a machine that ran about a quarter slower
-than in the 144d143 run),
-with setup +4.0 ps at SS, hold +2.5 ps at FF and port registers within
-40.8 ps of their mean at FF by the final stage's own measure; by its
-stage times `make -j2 -k signoff` would take about 5.3 hours
-([record](runs/2026-12-27-top-beside-tile.rst)). Its `signoff` run (47
-minutes on 12 threads, recorded in `runs/signoff.csv`) also ends
-`SIGNOFF OPEN` on the tool's drop item alone, with setup +4.0 / +173.2 /
-+219.4 ps, hold +10.6 / +11.1 / +2.5 ps, port skew 38.7 ps and DRC 0; flat
-timing, check_final, the clock report, the views, scan shift and the reset
-simulation pass on it. The figures above are those of the 144d143 top,
-whose own checks ran in full.
+What is not, with its figure and cause:
 
-Earlier tops (the sixth pass of 6ef179c, the clean clone of 2fffe78) stood
-on the tile of fc9d55b, whose placement had a mirroring pass that does not
-repeat from run to run; `make` can rebuild neither now. Their records stay
-in [runs/](runs/README.rst).
+| Item | Figure | Cause, and what stands in |
+|---|---|---|
+| Tile, release: mutants in control logic by the design's own bench | 11 of 20 (at least 14); 29 of 30 over all modules | The tile's own bench is the top's; the tile's bench, which catches all 20, does not count at a release. A better test is open: the top's bench driving a tile reset apart from the top's, `test_mode` in a functional run and a reference change without a load, or the tile's bench as the tile's own. Not tried. |
+| Top: static drop at the tiles (`mlse_top:ir:drop/*`, a `tool:` row in `signoff/pending`) | 4.27% (VDD), 3.55% (VSS) against 1.6% | The tool applies each tile's current at its centre line. Stand-in: `make ir-check` with each tile's current along its straps, 1.00% (VDD) and 0.66% (VSS), PASS. |
+| Top: `levels` in `make signoff` | FAIL, reading the tile's release run | See above. |
+| Top, release | FAIL: the drop item (24 other checks passed; routing, DRC, levels, goals and record had not reported when written) | Nothing may be open at a release; the drop item is, and the tile fails its release. |
+| `make -j2 -k signoff` wall time | 5.3 hours (18,975 s) against 4.5 hours | Three detailed routes of the top (its own, the eco stage's and hold round 1's), each of which sweeps the whole die twice, and the global route stage's hold repair (about 30 minutes). |
+
+Weaknesses: the top's port registers are 37.5 ps from their mean at FF
+against 45.2 ps; the top's setup margin at SS is 4.6 ps; the tile's
+routed shift SDC leaves +0.01 ps of shift hold at SS (integration notes,
+Open items). `tb/pending` has no rows.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 96 symbols per cycle | 96 | bench `workload`, 91d81e6 |
-| Latency, MLSE and DFE | at most 19 + LOOKAHEAD = 23, equal in both modes | 21 and 21 | bench `workload`, 91d81e6 |
-| Handovers in one run of at most 50,000 cycles | 10 each way, bit-exact | 10 and 10 in 48,000 cycles | bench `workload`, 91d81e6 |
+| Throughput | 96 symbols per cycle | 96 | top's `signoff` bench, release run, 0063716 |
+| Latency, MLSE and DFE | at most 19 + LOOKAHEAD = 23, equal in both modes | 21 and 21 | same |
+| Handovers in one run of at most 50,000 cycles | 10 each way, bit-exact | 10 and 10 in 48,000 cycles | same |
 | Look-ahead depth | 4 to 8 | 4 | [depth sweep](runs/2026-12-23-depth-sweep.rst), be6bde4 |
-| Tile cells | about 42,000 (specification, Size) | 42,117 routed | [tile record](runs/2026-12-26-tile-rebuilt.rst), d5cf3b8 |
-| Tile setup / hold, routed, extracted | 0 ps or better | +19.8 ps (SS), +109.6 (TT), +144.6 (FF) / +14.3 ps (SS), +8.4 (TT), +3.5 (FF) | tile record, `signoff` PASS, d5cf3b8 |
-| Top setup / hold, routed, extracted | 0 ps or better | +4.6 ps (SS), +164.1 (TT), +220.0 (FF) / +8.5 ps (SS), +6.8 (TT), +2.3 (FF), both modes | [top record](runs/2026-12-26-top-fewer-routes.rst), `signoff` OPEN (drop item of the tool), 144d143 |
-| Outline | about 2.5:1, long side east-west | 717.984 x 288.36 um, 2.49:1 | `flow/common/outline.tcl` |
-| Channels between tiles | at most 12 um | 6.48 um | `flow/mlse_top/check_final.tcl`, 144d143 |
-| Tile utilization | 58% | 57.8% routed | `flow/mlse_tile/check_final.tcl`, d5cf3b8 |
-| SLVT share | at most 35% per level | tile 25.2%, top 9.9% of cells, routed | check_final, d5cf3b8 and 144d143 |
-| Tile static IR drop | at most 0.4% | 0.261% (VDD), 0.208% (VSS) | tile record, d5cf3b8 |
-| Tile DRC, LVS | clean | clean | tile record, d5cf3b8 |
-| Tile clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | registers 287.7 to 357.2 ps (SS), port skew 35.8 / 28.9 / 25.0 ps (SS/TT/FF), slew 36.5 ps | tile record, d5cf3b8 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | top's `signoff` run, 144d143 |
-| Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (with the tile bench) | tile's `signoff` run, d5cf3b8 |
-| Coverage | 90% lines and branches | 100% and 100% (tile), 99.7% and 99.2% (top) | `signoff` runs, d5cf3b8 and 144d143 |
-| Top static IR drop | at most 1.6% | tool item (4.27% VDD, 3.55% VSS, current at the tiles' centre line); own analysis 1.02% VDD, 0.61% VSS | [IR stand-in](runs/2026-12-24-top-ir-standin.rst), top record, 144d143 |
-| Top DRC, LVS, routing | clean | clean (0 DRC violations), 0 router violations, power 333.9 mW | top record, 144d143 |
-| Top clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 757 ps, port skew 33.5 / 25.6 / 41.3 ps (SS/TT/FF), slew 37.0 ps | top record, 144d143 |
-| Top slew | at most 320 ps | 296.3 ps worst at SS in the top alone; flat timing: no pin over, the tiles' insides included | top record, 144d143 |
+| Tile cells | about 42,000 (specification, Size) | 42,117 routed | release run, 0063716 |
+| Tile setup / hold, routed, extracted | 0 ps or better | +19.8 ps (SS), +109.6 (TT), +144.6 (FF) / +14.3 ps (SS), +8.4 (TT), +3.5 (FF), TNS 0 | tile's `signoff` PASS, release run, 0063716 |
+| Top setup / hold, routed, extracted | 0 ps or better | func +4.6 ps (SS), +167.4 (TT), +219.6 (FF), shift +96.2 ps (SS) / +11.4 ps (SS), +10.2 (TT), +2.5 (FF), both modes, TNS 0 | top's `signoff`, release run, 0063716 |
+| Outline | about 2.5:1, long side east-west | 717.984 x 288.36 um, 2.49:1 | check_final, release run, 0063716 |
+| Channels between tiles | at most 12 um | 6.48 um | check_final, release run, 0063716 |
+| Tile utilization | 58% | 57.8% routed | check_final, release run, 0063716 |
+| SLVT share | at most 35% per level | tile 25.2%, top 9.4% of cells, routed | check_final, release run, 0063716 |
+| Tile static IR drop | at most 0.4% | 0.261% (VDD), 0.208% (VSS) | tile's `signoff`, release run, 0063716 |
+| Tile DRC, LVS | clean | clean | same |
+| Tile clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | port skew 35.8 / 28.9 / 25.0 ps (SS/TT/FF), slew 36.5 ps | same |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | top's `signoff`, release run, 0063716 |
+| Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the tile's bench; 29 of 30, 11 of 20 by its own bench alone (the release bar) | tile's `signoff` and `--release`, release run, 0063716 |
+| Coverage | 90% lines and branches | 100% and 100% (tile), 99.7% and 99.2% (top) | `signoff`, release run, 0063716 |
+| Top static IR drop | at most 1.6% | tool item (4.27% VDD, 3.55% VSS); own analysis 1.00% VDD, 0.66% VSS | top's `signoff` and `make ir-check`, release run, 0063716 |
+| Top DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations; power 333.5 mW | top's `signoff`, release run, 0063716 |
+| Top clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 775 ps (SS mean), port skew 28.3 / 32.8 / 37.5 ps (SS/TT/FF), slew 38.5 ps | same |
+| Top slew | at most 320 ps | 287.3 ps worst at SS; flat timing: no pin over, the tiles' insides included | same, and flat timing |
 
 What is open is listed in `signoff/pending` and `tb/pending` where the
-`signoff` command runs, and in [runs/](runs/README.rst).
+`signoff` command runs, and in [runs/](runs/README.rst), which also holds
+the records of the earlier tops.
 
 ## Layout of the repository
 
@@ -175,13 +147,14 @@ simulation, and `signoff run --early` at both levels.
 
 `make` builds both levels through placement from the committed files into
 `build/`. Each stage saves a database and reruns only when the content of its
-inputs changes. `make top-final` carries both levels to GDS (about 5.8 hours on this
-machine's 15 cores: the tile's 80 minutes and, in the last run, the top's
-4.5 hours, most of it in the routers).
+inputs changes. `make top-final` carries both levels to GDS (about 4 hours on this
+machine's 15 cores in the release run: the tile's 30 minutes to the views
+that the top's flow reads, then the top's 3.4 hours beside the rest of the
+tile's flow, most of it in the routers).
 
     make -j2 -k signoff
 
-rebuilds both levels to GDS, with the tile's Vt-swap and slew-split stage
+(5.3 hours in the release run) rebuilds both levels to GDS, with the tile's Vt-swap and slew-split stage
 and the top's stages on its routed database (the eco stage: slew, slow
 clock leaves, repeaters on slow clock wires and hold in both modes, then a
 new detailed route; the Vt balance of the clock and of setup and hold; the
