@@ -180,7 +180,7 @@ branches, record 26 of 26 figures within 2% of ``runs/signoff.csv``.
   The check read the tile's ``--release`` run, which this record's
   procedure had written into ``build/signoff/release_tile`` 2 hours
   before, in place of the tile's ``make signoff`` run in
-  ``build/signoff/mlse_tile``, which says PASS. A run of ``levels`` alone with the tile's release run moved away was not made. In a plain
+  ``build/signoff/mlse_tile``, which says PASS. With the tile's release run moved out of ``build/`` (the check found it in ``build/release_tile_moved`` as well), ``signoff run signoff/mlse_top.toml --only levels`` read the make's tile run and passed (1 of 1, 28 s; ``SIGNOFF PARTIAL``-type run of one check). In a plain
   ``make signoff`` no other tile run is there. The tile's release run
   belongs in a folder of its own outside ``build/signoff`` next time.
 
@@ -217,7 +217,11 @@ Release runs
 - Tile, ``signoff run signoff/mlse_tile.toml --release``: ``SIGNOFF
   FAIL``, 27 passed, failed ``mutants`` (the tile section).
 - Top, ``signoff run signoff/mlse_top.toml --release`` (12 threads, after
-  the top's ``signoff`` run, beside the last own checks): ``ir`` FAILS (at a release an item on the pending list fails), so the top's release verdict is ``SIGNOFF FAIL``. When this record was committed, 24 other checks had passed (lock with the specification's limits compared, bench, gate-level simulation, coverage, mutants, LVS, slack, clocks, the electrical limits among them) and routing, DRC, ``levels``, goals and record had not yet reported.
+  the top's ``signoff`` run, beside the last own checks, 60 minutes):
+  ``SIGNOFF FAIL``, 28 passed, failed ``ir`` (at a release an item on the
+  pending list fails) and ``levels`` (it read the tile's release run, which
+  fails; that is the release's true state for the tile). Every other check
+  passed as in ``make signoff``'s run, DRC 0 on the same 418 windows.
 
 The record's figures are not written into ``runs/signoff.csv`` by these
 runs: ``signoff`` refuses ``--record`` with ``--release`` ("CI and releases

@@ -407,7 +407,7 @@ built. Commit is the commit whose files made the figures.
    * - Release 1.0: ``make -j2 -k signoff`` from a clean checkout, then ``signoff run --release`` at each level
      - 0063716
      - both
-     - GDS of both levels; tile ``signoff`` PASS, release FAIL (own bench's control mutants); top ``signoff`` FAIL (drop item of the tool open, ``levels`` read the tile's release run), release FAIL (drop item); own checks and views pass; 5.3 hours
+     - GDS of both levels; tile ``signoff`` PASS, release FAIL (own bench's control mutants); top ``signoff`` FAIL (drop item of the tool open, ``levels`` read the tile's release run), release FAIL (drop item, tile release); own checks and views pass; 5.3 hours
      - +4.6 (top), +19.8 (tile)
      - 0.0
      - +11.4 (SS), +2.5 (FF) top; +14.3 (SS), +3.5 (FF) tile

@@ -45,10 +45,10 @@ section and in the table comes from that run unless it names another.
   in both modes, hold, port skew, clock slew, the electrical limits, DRC
   (0), LVS, routing, equivalence, gate-level simulation, coverage, mutants
   (27 of 30, 20 of 20) and the record (26 of 26 figures within 2%).
-  At the release the top is `SIGNOFF FAIL`: the drop item fails there
-  (an item on the pending list fails at a release); its last checks
-  (routing, DRC, levels, goals, record) had not reported when this was
-  written, and the 24 others had passed.
+  Run alone after the tile's release run was moved out of `build/`,
+  `levels` passes. At the release the top is `SIGNOFF FAIL` (28 passed):
+  the drop item fails there (an item on the pending list fails at a
+  release), and `levels` reads the tile's failing release run.
 - **`make -j2 -k signoff` took 5.3 hours (18,975 s)** from the clean checkout, against
   the 4.5 hours it may take: the tile 30 minutes to the views that the
   top's flow reads, the top's flow 3.4 hours to its final files (one hold
@@ -75,8 +75,8 @@ What is not, with its figure and cause:
 |---|---|---|
 | Tile, release: mutants in control logic by the design's own bench | 11 of 20 (at least 14); 29 of 30 over all modules | The tile's own bench is the top's; the tile's bench, which catches all 20, does not count at a release. A better test is open: the top's bench driving a tile reset apart from the top's, `test_mode` in a functional run and a reference change without a load, or the tile's bench as the tile's own. Not tried. |
 | Top: static drop at the tiles (`mlse_top:ir:drop/*`, a `tool:` row in `signoff/pending`) | 4.27% (VDD), 3.55% (VSS) against 1.6% | The tool applies each tile's current at its centre line. Stand-in: `make ir-check` with each tile's current along its straps, 1.00% (VDD) and 0.66% (VSS), PASS. |
-| Top: `levels` in `make signoff` | FAIL, reading the tile's release run | See above. |
-| Top, release | FAIL: the drop item (24 other checks passed; routing, DRC, levels, goals and record had not reported when written) | Nothing may be open at a release; the drop item is, and the tile fails its release. |
+| Top: `levels` in `make signoff` | FAIL, reading the tile's release run | The release procedure wrote the tile's release run under `build/`; run alone with it moved away, `levels` passes. |
+| Top, release | FAIL, 28 passed: the drop item and `levels` (the tile's release) | Nothing may be open at a release; the drop item is, and the tile fails its release. |
 | `make -j2 -k signoff` wall time | 5.3 hours (18,975 s) against 4.5 hours | Three detailed routes of the top (its own, the eco stage's and hold round 1's), each of which sweeps the whole die twice, and the global route stage's hold repair (about 30 minutes). |
 
 Weaknesses: the top's port registers are 37.5 ps from their mean at FF
