@@ -180,7 +180,7 @@ branches, record 26 of 26 figures within 2% of ``runs/signoff.csv``.
   The check read the tile's ``--release`` run, which this record's
   procedure had written into ``build/signoff/release_tile`` 2 hours
   before, in place of the tile's ``make signoff`` run in
-  ``build/signoff/mlse_tile``, which says PASS. With the tile's release run moved out of ``build/`` (the check found it in ``build/release_tile_moved`` as well), ``signoff run signoff/mlse_top.toml --only levels`` read the make's tile run and passed (1 of 1, 28 s; ``SIGNOFF PARTIAL``-type run of one check). In a plain
+  ``build/signoff/mlse_tile``, which says PASS. With the tile's release run moved out of ``build/`` (the check found it in ``build/release_tile_moved`` as well), ``signoff run signoff/mlse_top.toml --only levels`` read the make's tile run and passed (1 of 1, 28 s). In a plain
   ``make signoff`` no other tile run is there. The tile's release run
   belongs in a folder of its own outside ``build/signoff`` next time.
 
