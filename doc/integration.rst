@@ -293,7 +293,8 @@ Clocks
 ``core_clk`` and ``pclk`` enter on the east edge, 3.2 and 5.1 um below the
 north-east corner, where the core clock's trunk along the north strip starts.
 They are asynchronous in functional mode and come from one 100 MHz source in
-shift mode. The insertion delay from the pin to the registers, with the
+shift mode. ``pclk`` may stop between transfers while neither reset is low.
+The insertion delay from the pin to the registers, with the
 tiles' own trees and without derate, is the clock tree path of each model:
 
 ==========  ======  ====================  ====================
@@ -397,13 +398,13 @@ domains and resets). Both clocks must run while a reset is low.
    ends. The pass-through keeps running through a core reset.
 #. Wait 8 ``pclk`` cycles after the later of the two resets ends before the
    first access to a core register. An earlier one may end with ``pslverr``
-   1 and no effect. ``ID`` answers at any time.
+   1 and no effect. ``ID`` answers at any time outside a ``pclk`` reset.
 
 A reset of one domain alone leaves the other running. A transfer that a
 ``pclk`` reset interrupts waits with ``pready`` low and completes once the
-reset has ended, and a core-register access during a core reset ends at once
-with ``pslverr`` 1. No write is lost or repeated (Specification, APB, clock
-domains and resets).
+reset has ended, and a core-register access that meets a core reset ends with
+``pslverr`` 1 and leaves no effect beyond the reset. No write is lost or
+repeated (Specification, APB, clock domains and resets).
 
 Registers
 ---------
@@ -411,18 +412,22 @@ Registers
 The APB register map, reset values and the outcome of requests that meet
 are in Interface, APB registers and Requests that meet. Addresses are byte
 offsets in a 4 KB window on ``paddr[11:0]``. Every register but ``ID`` is in
-the core domain and takes about 3 to 6 ``pclk`` cycles through the
-handshake.
+the core domain and is reached through the handshake, with the wait states
+given in Specification, APB, clock domains and resets.
 
 Detector handover
 -----------------
 
 After reset the block decides with the trellis, with ``CTRL`` at
-0x00000004: automatic mode, with the LMS tap estimate on. Software sets the
-channel (``C0``, and ``C1`` if it knows the tap) and the automatic mode's
-settings (``MARGIN``, ``WINDOW``, ``THRESH_LO``, ``THRESH_HI``). The mode
-controller then moves to the DFE when a window's margin count is at or below
-``THRESH_LO``, and back when it is at or above ``THRESH_HI``.
+0x00000004: automatic mode, with the LMS tap estimate on. Software sets
+``C0`` and the automatic mode's settings (``MARGIN``, ``WINDOW``,
+``THRESH_LO``, ``THRESH_HI``). The LMS finds the tap only from a nearby
+``C1`` (Specification, Monitor), so software also writes ``C1`` near the tap
+when the tap's magnitude can exceed about ``C0`` / 3. The mode controller then
+moves to the DFE when a window's margin count is at or below ``THRESH_LO``,
+and back when it is at or above ``THRESH_HI``. The automatic mode suits only
+channels on which the DFE decides, ``2|c1| < c0`` (Specification, Mode
+controller). On a channel with a larger tap, software forces the trellis.
 
 To force a detector, software:
 

@@ -123,8 +123,11 @@ table                                           new table register; a write that
 Write of ``WINDOW`` during a window             takes effect at once: the window ends at the
                                                 first valid cycle in which the cycles counted
                                                 reach the new ``WINDOW + 1`` or more
-Core-register access while the core is in       ends with ``pslverr`` 1, no effect
-reset
+Core-register access while the APB side sees    ends with ``pslverr`` 1 and has no effect,
+the core in reset (Specification, APB, clock    except that a write which the core performed
+domains and resets)                             in the last ``pclk`` cycle before its reset
+                                                acted can also end with ``pslverr`` 1. Its
+                                                effect then lasts only until the reset acts
 Any access while ``presetn`` is synchronized    waits (``pready`` low) and completes after
 low                                             the reset ends
 ==============================================  ===============================================

@@ -230,6 +230,11 @@ Position 45 supplies only the previous decision of 46. The tap accumulator
 the tap used for the reference levels. A write of ``C1`` over APB in the same
 cycle as an update wins, and the update is lost.
 
+The LMS follows the detector's decisions, so it finds the tap only from a
+``C1`` whose table already decides most symbols right, about
+``3|tap - c1| < c0``. From farther off it can settle at a false tap, so
+software writes ``C1`` near the tap when the tap can be larger.
+
 The margin count runs over a window of ``WINDOW + 1`` valid cycles. A window
 counter holds the number of valid cycles already in the window. A valid cycle
 in which that counter is ``WINDOW`` or more completes the window: the running
@@ -247,7 +252,10 @@ was otherwise (the trellis after reset). The target register changes at the
 edge that ends the completing cycle, from the count that includes that cycle,
 so a handover that it asks for starts at the end of the following cycle. ``THRESH_HI`` is tested first. The
 detector wanted in a cycle is the one that ``CTRL.MODE`` forces (1 trellis,
-2 DFE), or the automatic target (``MODE`` 0 or 3).
+2 DFE), or the automatic target (``MODE`` 0 or 3). The automatic mode suits
+channels on which the DFE decides, ``2|c1| < c0``. With a larger tap the DFE
+carries a wrong window start into its decisions, so software forces the
+trellis (``MODE`` 1).
 
 The controller holds ``sel_dfe``, ``mlse_en`` and ``dfe_en`` (reset 0, 1, 0).
 When no handover is running and the wanted detector differs from ``sel_dfe``, a
@@ -304,8 +312,8 @@ two-flop synchronizers: the APB side captures address and data and toggles its
 request, the core side performs the write and toggles its acknowledge, and
 ``pready`` stays low until the acknowledge has come back. A read crosses the
 same way, and the core side returns a snapshot of the register taken in the
-cycle that it sees the request. Such an access takes about 3 to 6 ``pclk``
-cycles.
+cycle that it sees the request. At the rated clocks (``pclk`` at 100 MHz) a
+core-register access has three wait states.
 
 Each reset is synchronized in its own domain by two flip-flops, which delay
 both its assertion and its release by two cycles. ``test_mode`` holds every
@@ -324,9 +332,15 @@ halves of the handshake are held in reset while either domain is. So:
   every valid register and the handover, and reloads the reference table in
   its first cycle out of reset. ``dec_valid`` is 0 while the reset acts and
   follows ``sym_valid`` again, ``L`` cycles later, once it has ended. The
-  decisions are defined again ``L`` cycles after the reset ends. The pass-through keeps running. A core-register
-  access that is pending or starts while the APB side sees the core in reset
-  ends at once with ``pslverr`` 1 and has no effect. ``ID`` still answers.
+  decisions are defined again ``L`` cycles after the reset ends. The
+  pass-through keeps running. The APB side sees the core in reset from the
+  second ``pclk`` edge after the reset acts on the top's registers until the
+  second ``pclk`` edge after it ends. A core-register access that starts then
+  ends without a wait state, and a pending one within two more ``pclk``
+  cycles. Either ends with ``pslverr`` 1 and has no effect, except that a
+  write which the core performed in the last ``pclk`` cycle before its reset
+  acted can also end with ``pslverr`` 1. Its effect then lasts only until the
+  reset acts. ``ID`` still answers.
 * A ``pclk`` reset alone clears the APB slave. While its synchronized reset is
   active, ``pready`` is low, so a transfer that overlaps it waits and then
   completes normally. The core keeps running with its registers unchanged.
@@ -335,7 +349,8 @@ halves of the handshake are held in reset while either domain is. So:
   again.
 * No transfer is repeated or lost across a reset of either domain. A
   core-register write that ends with ``pslverr`` 0 has been performed exactly
-  once, and one that ends with ``pslverr`` 1 has had no effect. After both
+  once, and one that ends with ``pslverr`` 1 has had no effect, apart from
+  the write in the first item, whose effect the core reset undoes. After both
   resets have ended, a core-register access completes normally.
 
 Each reset must be held low for at least 40 ns (four ``pclk`` cycles, 45
