@@ -46,6 +46,7 @@
     "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
+      "+test=trellis",
       "+test=channels",
       "+test=monitor",
       "+test=registers",

@@ -1,55 +1,11 @@
-# Detector tile: implementation settings. The specification's limits are in
-# the included file.
-include = "signoff/mlse_tile.limits.toml"
-design = "designs/mlse_tile.json"
+# Detector tile: sign-off configuration. The specification's limits are in
+# the first included file.
+include = ["signoff/mlse_tile.limits.toml", "signoff/mlse_tile.common.toml"]
 
-[files]
-synth = "build/mlse_tile/synth/1_synth.v"
-odb = "build/mlse_tile/final/6_final.odb"
-gds = "build/mlse_tile/final/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mlse_tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mlse_tile.shift.sdc"]
-
-# Scan is added after synthesis
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# Port budgets, derived in doc/budgets.rst. The top drives every input from a
-# register in the north strip and takes every output into its output register.
-[[timing.port]]
-name = "*"
-input_ns = [0.040, 0.300]
-output_ns = [0.0, 0.250]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-against = "mean"
-
-# window bits cross up to 600 um from the input register
-[[timing.port]]
-name = "win_*"
-input_ns = [0.040, 0.450]
-
-# scan and test inputs come from the east edge of the top
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.040, 0.450]
-
-[[timing.port]]
-name = "test_mode"
-input_ns = [0.040, 0.450]
-
-# the tile alone, for its own reset, test_mode, reference load and enables
-[[extra_bench]]
-top = "mlse_tile_tb"
-files = ["tests/tile/mlse_tile_tb.sv"]
-timescale = "1ns/1fs"
-plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2"]
+# Power and static drop at steady trellis operation: the trellis is the
+# detector after every core reset and on any channel whose count stays above
+# THRESH_LO, so it can run indefinitely with a valid window in every cycle.
+[power]
+workload = "test=trellis"
+from_ns = "trellis_from_ns"
+to_ns = "trellis_to_ns"

@@ -518,6 +518,15 @@ module mlse_top_tb;
         read_checked(ADDR_C1);
         read_checked(ADDR_COUNT);
       end
+      // a settled stretch of the DFE alone, for its power (signoff/*.dfe.toml)
+      if (segment == 2) begin
+        wait (cycle >= run_start + segment * segment_cycles + 1000);
+        dfe_alone();
+        $display("FIGURE dfe_from_ns %0d", longint'($realtime));
+        wait (cycle >= run_start + (segment + 1) * segment_cycles - 100);
+        $display("FIGURE dfe_to_ns %0d", longint'($realtime));
+        dfe_alone();
+      end
       wait (cycle >= run_start + (segment + 1) * segment_cycles);
       if (segment == 0)
         latency_dfe = model.measure_latency(cycle, 1, 200);
@@ -545,6 +554,48 @@ module mlse_top_tb;
     $display("FIGURE handovers_to_mlse %0d", handovers[15:0]);
     $display("FIGURE handovers_to_dfe %0d", handovers[31:16]);
     $display("FIGURE handover_run_cycles %0d", run_cycles);
+  endtask
+
+  // Steady trellis operation: the trellis forced with the LMS on, and a
+  // valid window in every cycle through a noisy channel. This is the
+  // activity of power and static drop (signoff/*.toml, [power]), between the
+  // two FIGURE times.
+  task automatic run_trellis();
+    int steady_cycles = 6000;
+    int steady_start;
+
+    start_run();
+    use_channel(16, 4, 20);
+    write_register(ADDR_C1, 4 << 8);
+    write_register(ADDR_CTRL, 5);
+    valid_percent = 100;
+    wait_cycles(model.latency() + 100);
+    trellis_alone();
+    steady_start = cycle;
+    $display("FIGURE trellis_from_ns %0d", longint'($realtime));
+    wait (cycle >= steady_start + steady_cycles);
+    $display("FIGURE trellis_to_ns %0d", longint'($realtime));
+    trellis_alone();
+    read_checked(ADDR_HANDOVERS);
+    if (model.seen_to_dfe != 0)
+      fail($sformatf("the output showed the DFE %0d times with the trellis forced", model.seen_to_dfe));
+    $display("FIGURE trellis_cycles %0d", cycle - steady_start);
+  endtask
+
+  // STATUS with the trellis selected and enabled, and the DFE gated off
+  task automatic trellis_alone();
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    if (status[3:0] != 4'b0100)
+      fail($sformatf("STATUS is 0x%08h with the trellis forced", status));
+  endtask
+
+  // STATUS with the DFE selected and enabled, and the trellis gated off
+  task automatic dfe_alone();
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    if (status[3:0] != 4'b1001)
+      fail($sformatf("STATUS is 0x%08h in a clean segment", status));
   endtask
 
   // Directed and random channels through both detectors
@@ -1101,6 +1152,7 @@ module mlse_top_tb;
 
     case (test_name)
       "workload": run_workload();
+      "trellis": run_trellis();
       "channels": run_channels();
       "monitor": run_monitor();
       "registers": run_registers();
