@@ -15,7 +15,7 @@ HANDOFF_TOLERANCE ?= 5
 HANDOFF_THREADS := 4
 HANDOFF_OPENROAD = openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/common/handoff_views.tcl
 HANDOFF_TIME = /usr/bin/time -a -f 'elapsed %e s, peak %M KB'
-HANDOFF_SCRIPTS := flow/handoff.mk flow/common/handoff_views.tcl
+HANDOFF_SCRIPTS := flow/handoff.mk flow/common/handoff_views.tcl flow/common/model_ocv.tcl
 HANDOFF_CHECKS := flow/common/check_views.sh flow/common/check_views.tcl flow/common/check_gds.py \
   flow/common/check_result.tcl rtl/mlse_pkg.sv rtl/mlse_tile.sv rtl/mlse_top.sv
 

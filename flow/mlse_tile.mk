@@ -72,7 +72,7 @@ $(TILE_BUILD)/stamps/post_route.sha: TILE_STAMP_FILES = flow/mlse_tile/post_rout
   $(TILE_SDC)
 $(TILE_BUILD)/stamps/eco.sha: TILE_STAMP_FILES = flow/mlse_tile/eco.tcl flow/mlse_tile/eco_apply.tcl $(TILE_SDC)
 $(TILE_BUILD)/stamps/final.sha: TILE_STAMP_FILES = flow/mlse_tile/final.tcl flow/common/routed_picture.py $(TILE_SDC)
-$(TILE_BUILD)/stamps/views.sha: TILE_STAMP_FILES = flow/mlse_tile/views.tcl flow/mlse_tile/views.sdc
+$(TILE_BUILD)/stamps/views.sha: TILE_STAMP_FILES = flow/mlse_tile/views.tcl flow/mlse_tile/views.sdc flow/common/model_ocv.tcl
 
 # synthesis
 $(TILE_BUILD)/synth/1_synth.odb: $(TILE_BUILD)/stamps/synth.sha

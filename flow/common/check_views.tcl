@@ -429,6 +429,10 @@ switch $step {
     read_spef $views/${level}_$corner.spef
     read_sdc $::env(CHECK_SDC)
     set_propagated_clock [all_clocks]
+
+    # the level's own OCV, as in its constraints
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
     set figures [port_figures]
     set file [open $::env(CHECK_FIGURES) w]
     dict for {key value} $figures {
@@ -470,6 +474,11 @@ switch $step {
     link_design ${level}_wrapper
     read_sdc $::env(CHECK_SDC)
     set_propagated_clock [all_clocks]
+
+    # A chip's OCV at the same 5% derates the model's delay arcs and leaves
+    # its check arcs as written.
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
     set model [port_figures]
 
     set file [open $::env(CHECK_FIGURES)]

@@ -95,6 +95,11 @@ switch $step {
     puts $file $latency_report
     close $file
 
+    source flow/common/model_ocv.tcl
+    set before [model_margins]
+    model_derates
+    set after [model_margins]
+
     set file [open $liberty]
     set text [read $file]
     close $file
@@ -152,6 +157,9 @@ switch $step {
     set file [open $liberty w]
     puts -nonewline $file $text
     close $file
+
+    # block OCV on the check arcs
+    add_check_ocv $liberty $before $after
   }
 
   sdc {

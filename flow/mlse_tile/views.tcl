@@ -45,8 +45,14 @@ if {$stage eq "routed"} {
 }
 
 file mkdir $views_dir
-write_timing_model -library_name mlse_tile_$corner -cell_name mlse_tile \
-  $views_dir/mlse_tile_$corner.lib
+set liberty $views_dir/mlse_tile_$corner.lib
+write_timing_model -library_name mlse_tile_$corner -cell_name mlse_tile $liberty
+
+# block OCV on the check arcs
+source flow/common/model_ocv.tcl
+set before [model_margins]
+model_derates
+add_check_ocv $liberty $before [model_margins]
 
 # M1 to M5 are blocked over the whole tile, so the top routes across it on M6
 # and above only.
