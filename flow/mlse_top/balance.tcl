@@ -53,7 +53,7 @@ puts $report "constraints read again: [slack_summary]"
 # The third routed top missed setup by 55 ps at SS on the wrap-around bits
 # (previous-cycle register over tile 15 to the warm-up register, 690 um
 # through six RVT BUFx16f). Cells on the paths within 10 ps, and on paths
-# into a tile within 60 ps, go to SLVT (vt_swaps.tcl).
+# into a tile within 45 ps, go to SLVT (vt_swaps.tcl).
 set setup_swaps [setup_swaps $report 0]
 
 # Hold

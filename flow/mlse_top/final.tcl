@@ -16,7 +16,7 @@ set db [ord::get_db]
 
 # Clock balance and margin, once more after the hold stage
 # The balance stage evens the port registers' clock arrivals and leaves
-# every path into a tile 60 ps of setup (balance.tcl, vt_swaps.tcl,
+# every path into a tile 45 ps of setup (balance.tcl, vt_swaps.tcl,
 # clock_balance.tcl). The hold stage's routes come after it and move wires,
 # and its rounds may add clock repeaters. On the top of d5cf3b8,
 # input_data[2] into tile 15 (win_data[72], five BUFx16f of which four RVT)

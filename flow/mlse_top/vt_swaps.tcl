@@ -59,21 +59,21 @@ proc path_cells {paths vts} {
 
 # Setup margin
 # Each round swaps every LVT and RVT cell on the data paths within 10 ps of
-# missing, or within 60 ps on a path into a tile, to SLVT, unless that takes
+# missing, or within 45 ps on a path into a tile, to SLVT, unless that takes
 # the worst hold below zero, and reports to the given channel; with
-# list_cells, each swapped cell is named. Paths into a tile keep 60 ps: the
-# tile's timing view times its inside without the 5% derates
-# (write_timing_model left a derated view unchanged on a trial), and flat
-# timing read the broadcast of sel_dfe into tile 0 50 ps worse than the top
-# alone. With 40 ps kept, the fourth-pass top read input_data[8] into tile
-# 15 (win_data[78], five BUFx16f of which four RVT) at +45.7 ps alone and
-# -3.9 ps flat. Returns the number of cells swapped.
+# list_cells, each swapped cell is named. The tile's timing view carries the
+# tile's 5% derates on its check arcs, but flat timing still reads paths
+# into a tile worse than the top alone. Before the views carried them, with
+# 40 ps kept, the fourth-pass top read input_data[8] into tile 15
+# (win_data[78], five BUFx16f of which four RVT) at +45.7 ps alone and
+# -3.9 ps flat, about 20 ps of which was the tile's share of the derates.
+# Returns the number of cells swapped.
 proc setup_swaps {report list_cells} {
   set swaps 0
   for {set round 0} {$round < 20} {incr round} {
     set paths {}
     foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max 60 -sort_by_slack] {
+      -slack_max 45 -sort_by_slack] {
       set into_tile [expr {[get_property [get_cells -of_objects [get_property $path endpoint]] ref_name] eq "mlse_tile"}]
       if {[get_property $path slack] < 10 || $into_tile} {
         lappend paths $path
@@ -89,7 +89,7 @@ proc setup_swaps {report list_cells} {
       }
     }
     incr swaps $count
-    puts $report "setup round $round: [llength $paths] endpoints within 10 ps (60 ps into a tile), $count cells to SLVT; [slack_summary]"
+    puts $report "setup round $round: [llength $paths] endpoints within 10 ps (45 ps into a tile), $count cells to SLVT; [slack_summary]"
     flush $report
     if {!$count} break
   }
