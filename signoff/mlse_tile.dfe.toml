@@ -1,5 +1,6 @@
 # Detector tile: power and static drop with the DFE alone, in a settled stretch of
 # a clean segment of the handover workload
+name = "mlse_tile"
 include = ["signoff/mlse_tile.limits.toml", "signoff/mlse_tile.common.toml"]
 
 [power]

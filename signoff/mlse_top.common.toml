@@ -10,6 +10,9 @@ patience = 4
 # placed tile's with -D tile_views=build/mlse_tile/views_placed.
 [vars]
 tile_views = "build/mlse_tile/views"
+# The tile's run whose verdict and power the top takes: make's sign-off run
+# by default, the same mode's run for the configurations of other modes.
+tile_report = "build/signoff/mlse_tile/report.json"
 
 [files]
 synth = "build/mlse_top/synth/1_synth.v"
@@ -30,6 +33,7 @@ name = "mlse_tile"
 lef = "$tile_views/mlse_tile.lef"
 gds = "build/mlse_tile/final/6_final.gds"
 lib = { slow = "$tile_views/mlse_tile_ss.lib", typical = "$tile_views/mlse_tile_tt.lib", fast = "$tile_views/mlse_tile_ff.lib" }
+report = "$tile_report"
 
 # Scan is added after synthesis
 [[inserted]]

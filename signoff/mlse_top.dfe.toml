@@ -1,5 +1,6 @@
 # Detector top level: power and static drop with the DFE alone, in a settled stretch of
 # a clean segment of the handover workload
+name = "mlse_top"
 include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.bumps.toml", "signoff/mlse_top.common.toml"]
 
 [power]
