@@ -76,11 +76,23 @@ same extraction under two names. Each timing model is written in its own
 OpenROAD session with one corner loaded, because with both corners loaded the
 fast model takes the slow clock-to-output (890 ps in place of 560 ps on
 ``dec_data[0]`` of the final top of 144d143). The models are written from
-the clocks alone, with no driving cell, load or derate: ``write_timing_model``
-would count the clock port's driving cell into every arc. The chip applies
-its own drivers, loads and OCV.
+the clocks alone, with no driving cell or load, because
+``write_timing_model`` would count the clock port's driving cell into every
+arc. The chip applies its own drivers and loads.
 
-The models are post-processed in two places. The clock insertion delays
+Every setup and hold constraint of a model carries the block's own 5% OCV at
+its corner. OpenSTA derates a model's check arcs only with ``-cell_check``,
+so the share is written into them: after the model is written, the margin of
+each input is timed once without and once with the block's derates, per data
+edge, and the difference is added to the constraint
+(``flow/common/model_ocv.tcl``). The delay arcs and clock tree paths are
+cell delays, which a chip's ``set_timing_derate -early`` and ``-late`` reach,
+so they are written without derate. The chip therefore derates the block's
+instance as it derates its own cells (5% for the block's share) and sets no
+``-cell_check`` derate on it. ``make views`` holds each model, timed this
+way, to the block's netlist timed with its own derates.
+
+The models are post-processed in three places. The clock insertion delays
 that ``write_timing_model`` gives leave the tiles' own trees out of the
 largest one (on the final top of 144d143 at SS, 511.7 ps for the rising
 edge of ``core_clk``, below the smallest of 703.2 ps, against 812.1 ps with
@@ -88,7 +100,8 @@ them), so both bounds of each clock's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` are written again from
 ``report_clock_latency -include_internal_latency``. The supply pins, which
 the tool writes as inputs, are written as ``pg_pin`` groups with a
-``voltage_map`` at the library's voltage.
+``voltage_map`` at the library's voltage. The check arcs get the block's OCV, as
+above.
 
 The constraints in ``constraints/`` count every port budget from the mean
 clock arrival at the block's port registers, through ``at_mean_arrival`` of
