@@ -521,11 +521,11 @@ module mlse_top_tb;
       // a settled stretch of the DFE alone, for its power (signoff/*.dfe.toml)
       if (segment == 2) begin
         wait (cycle >= run_start + segment * segment_cycles + 1000);
-        dfe_alone();
+        detector_alone(4'b1001);
         $display("FIGURE dfe_from_ns %0d", longint'($realtime));
         wait (cycle >= run_start + (segment + 1) * segment_cycles - 100);
         $display("FIGURE dfe_to_ns %0d", longint'($realtime));
-        dfe_alone();
+        detector_alone(4'b1001);
       end
       wait (cycle >= run_start + (segment + 1) * segment_cycles);
       if (segment == 0)
@@ -570,32 +570,25 @@ module mlse_top_tb;
     write_register(ADDR_CTRL, 5);
     valid_percent = 100;
     wait_cycles(model.latency() + 100);
-    trellis_alone();
+    detector_alone(4'b0100);
     steady_start = cycle;
     $display("FIGURE trellis_from_ns %0d", longint'($realtime));
     wait (cycle >= steady_start + steady_cycles);
     $display("FIGURE trellis_to_ns %0d", longint'($realtime));
-    trellis_alone();
+    detector_alone(4'b0100);
     read_checked(ADDR_HANDOVERS);
     if (model.seen_to_dfe != 0)
       fail($sformatf("the output showed the DFE %0d times with the trellis forced", model.seen_to_dfe));
     $display("FIGURE trellis_cycles %0d", cycle - steady_start);
   endtask
 
-  // STATUS with the trellis selected and enabled, and the DFE gated off
-  task automatic trellis_alone();
+  // STATUS[3:0] of one detector alone: 4'b0100 the trellis (selected and
+  // enabled, the DFE gated off), 4'b1001 the DFE
+  task automatic detector_alone(logic [3:0] expected);
     logic [31:0] status;
     read_register(ADDR_STATUS, status);
-    if (status[3:0] != 4'b0100)
-      fail($sformatf("STATUS is 0x%08h with the trellis forced", status));
-  endtask
-
-  // STATUS with the DFE selected and enabled, and the trellis gated off
-  task automatic dfe_alone();
-    logic [31:0] status;
-    read_register(ADDR_STATUS, status);
-    if (status[3:0] != 4'b1001)
-      fail($sformatf("STATUS is 0x%08h in a clean segment", status));
+    if (status[3:0] != expected)
+      fail($sformatf("STATUS is 0x%08h where bits 3:0 should read %4b", status, expected));
   endtask
 
   // Directed and random channels through both detectors
