@@ -18,11 +18,11 @@ source $::env(MAKE_TRACKS)
 
 # pins
 # Signal pins on M5 keep clear of the supply straps that pdn.tcl centres at
-# 0.636 um and 2.652 um in every 4.032 um, and of the VSS edge straps at
-# 0.204 um and 37.356 um.
-set strap_centres {0.204 37.356}
-foreach start {0.636 2.652} {
-  for {set x $start} {$x < $width} {set x [expr {$x + 4.032}]} {
+# 2.700 um and 5.388 um in every 5.376 um, and of the VSS edge straps at
+# 0.684 um and 36.876 um.
+set strap_centres {0.684 36.876}
+foreach start {2.700 5.388} {
+  for {set x $start} {$x < $width} {set x [expr {$x + 5.376}]} {
     lappend strap_centres $x
   }
 }

@@ -11,27 +11,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps
 # The M5 straps are the tile's supply pins, and the top reaches them with via
-# stacks from above. Each rail has a 0.216 um strap every 4.032 um (84 M5
-# tracks), VDD centred on M5 tracks from 0.636 um and VSS 2.016 um east of
-# VDD; floorplan.tcl keeps those tracks free of signal pins. The first
-# routed tile had a strap of each rail every 10.8 um and dropped 3.7 mV
-# (0.53%) at a group of clock buffers midway between two VDD straps, against
-# the tile's 0.4% (2.8 mV at 0.7 V); nearly all of it was along the M1 and
-# M2 rails and in the V2 to V4 stacks, which a closer pitch shortens and
-# shares out.
+# stacks from above. Each rail has a 0.216 um strap every 5.376 um (112 M5
+# tracks), VSS 2.688 um east of VDD, centred on M5 tracks from 2.700 um;
+# floorplan.tcl keeps those tracks free of signal pins. The first routed tile
+# had a strap of each rail every 10.8 um and dropped 3.7 mV (0.53%) at a
+# group of clock buffers midway between two VDD straps, against the tile's
+# 0.4% (2.8 mV at 0.7 V); nearly all of it was along the M1 and M2 rails and
+# in the V2 to V4 stacks, which this pitch halves.
 define_pdn_grid -name tile -voltage_domains CORE -pins M5
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 1.800 -pitch 4.032 -offset 0.636 \
+add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 2.472 -pitch 5.376 -offset 2.700 \
   -starts_with POWER
 
 # VSS edge straps
-# VDD's outer straps lie 0.636 um and 0.660 um inside the edges, VSS's 2.652
-# and 2.676 um. With its last strap 5.3 um from each side, the second routed
-# tile dropped 3.16 mV (0.452%) on VSS at the east edge, where the rail ends
-# were fed from one side only. A VSS strap 0.204 um inside the west edge and
-# 0.228 um inside the east one feeds them from both.
-add_pdn_stripe -grid tile -layer M5 -width 0.216 -pitch 37.152 -offset 0.204 -nets VSS
+# With the last VSS strap 5.3 um from each side, the rail ends were fed from
+# one side only, and the second routed tile dropped 3.16 mV (0.452%) on VSS
+# at the east edge. A VSS strap near each side feeds them from both.
+add_pdn_stripe -grid tile -layer M5 -width 0.216 -pitch 36.192 -offset 0.684 -nets VSS
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 pdngen

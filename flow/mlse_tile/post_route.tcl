@@ -44,23 +44,7 @@ repair_timing -hold -hold_margin 5
 settle_columns $block
 detailed_placement
 check_placement -verbose
-
-# The repair's route may end with a few overflows (2 on M2 in one gcell on
-# the tile with straps every 4.032 um), and the detailed route below, which
-# starts from these guides, clears them. Up to 10 are accepted.
-utl::teeStringBegin
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt \
-  -verbose
-set route_messages [utl::teeStringEnd]
-set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $route_messages]
-if {![llength $totals]} {
-  error "post-route repair: no congestion report from the global route"
-}
-set overflow [lindex $totals end]
-if {$overflow > 10} {
-  error "post-route repair: $overflow overflows after the repair's global route"
-}
-puts "post-route repair: $overflow overflows after the repair's global route"
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
 
 # Every signal wire goes and the router starts again from the global route.
 # Rerouting only the nets of new, resized or moved cells stopped three times

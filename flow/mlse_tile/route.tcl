@@ -50,13 +50,6 @@ settle_columns $block
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 estimate_parasitics -global_routing
-
-# Threshold swaps after the hold buffers
-# The hold buffers and the legalization after them move cells. On the tile
-# with straps every 4.032 um they took setup from +0.1 ps to -33.9 ps
-# (win_data_q[46] through a 14-load buffer into the DFE's speculative
-# registers). A swap keeps the cell's footprint, so the routes stand.
-repair_timing -setup -setup_margin 0 -sequence "vt_swap"
 check_placement -verbose
 write_db build/mlse_tile/5_1_grt.odb
 

@@ -92,7 +92,7 @@ if {$stage_one != 392 || $stage_two != 392 || $warm_up != 28} {
 # the tiles. They are fixed, and the hop's nets are kept from repair.
 #
 # Under each M8 strap of the supply mesh (1.6 um of every 4.86 um), the stacks
-# down to the tiles' M5 straps close M6 every 4.032 um, and global routing
+# down to the tiles' M5 straps close M6 every 5.376 um, and global routing
 # took the bits whose row lay there through the strips on M2. The repeaters
 # therefore stand in rows whose global-routing cells (0.57 um) keep 0.1 um
 # clear of the strap bands, 448 of the tiles' 960 rows. The 392 bits take
