@@ -85,9 +85,11 @@ its corner. OpenSTA derates a model's check arcs only with ``-cell_check``,
 so the share is written into them: after the model is written, the margin of
 each input is timed once without and once with the block's derates, per data
 edge, and the difference is added to the constraint
-(``flow/common/model_ocv.tcl``). The delay arcs and clock tree paths are
-cell delays, which a chip's ``set_timing_derate -early`` and ``-late`` reach,
-so they are written without derate. The chip therefore derates the block's
+(``flow/common/model_ocv.tcl``). The delay arcs are cell delays, which a
+chip's ``set_timing_derate -early`` and ``-late`` reach, so they are written
+without derate. The clock tree paths are not reached, so their bounds are
+written from the insertion delays with the block's derates, early for the
+smallest and late for the largest. The chip therefore derates the block's
 instance as it derates its own cells (5% for the block's share) and sets no
 ``-cell_check`` derate on it. ``make views`` holds each model, timed this
 way, to the block's netlist timed with its own derates.

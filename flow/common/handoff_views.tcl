@@ -87,18 +87,19 @@ switch $step {
     set liberty $out/${level}_$corner.lib
     write_timing_model -library_name ${level}_$corner -cell_name $level $liberty
 
-    # insertion delay, with the tiles' own trees
+    source flow/common/model_ocv.tcl
+    set before [model_margins]
+    model_derates
+    set after [model_margins]
+
+    # insertion delay, with the tiles' own trees and the block's derates, early
+    # for the smallest and late for the largest
     sta::redirect_string_begin
     report_clock_latency -include_internal_latency -digits 3
     set latency_report [sta::redirect_string_end]
     set file [open $out/reports/${level}_$corner.clock_latency.rpt w]
     puts $file $latency_report
     close $file
-
-    source flow/common/model_ocv.tcl
-    set before [model_margins]
-    model_derates
-    set after [model_margins]
 
     set file [open $liberty]
     set text [read $file]
