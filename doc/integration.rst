@@ -278,29 +278,35 @@ supply grid. The static drop at sign-off is measured with these sources.
 
 The block's 2% static drop is shared out as 0.4% inside a tile and 1.6% in
 the top, measured from the bumps. The chip's own drop to the bumps is outside
-that budget. With each tile's current drawn along its straps, the top reads
-1.00% on VDD and 0.66% on VSS on the final top of the release
-(``flow/mlse_top/ir_check.tcl`` through ``make ir-check``, run records Top
-static drop with the tiles' current along their straps and Release 1.0),
-with the top's own cells from the power table of that top's ``signoff``
-run. At the tiles' straps it reads 0.55% on VDD and 0.53% on VSS, so with the tile's own
-0.261% on VDD and 0.208% on VSS (d5cf3b8, against its 0.4%) the two levels
-add up to about 0.8% at a tile's cells. The sign-off
-tool's own figure for the top is still open (`Open items`_).
+that budget. The sign-off configurations judge power and drop at steady
+trellis operation, the detector after every core reset and on any channel whose count stays above
+``THRESH_LO``, with a valid window in every cycle. By detector mode, at TT
+(0.7 V) and 903.5 ps:
 
-The block draws 333.5 mW at TT (0.7 V) on the testbench's workload, in the
-``signoff`` run of the release's final top. The top's own cells draw
-36.8 mW of it and each tile 18.55 mW, the figure of the tile's own run
-(d5cf3b8). That workload hands over between the detectors twenty times. A
-tile on a steady detector draws 29.075 mW with the trellis selected and
-5.476 mW with the DFE selected, with its clock gates as designed, at TT on
-its own bench with valid symbols every cycle (``tests/power/run.sh`` on the
-tile of d5cf3b8, as in the run record Tile power by detector mode). Against
-the same tile with its gates held open, stopping the idle detector saves
-1.122 mW (3.7%) with the trellis selected and 24.723 mW (81.9%) with the DFE
-selected. In steady trellis operation the tiles may therefore draw more than
-the 296.8 mW that the sign-off figure gives them. The block's power by mode
-has not been measured.
+==========================  ==================  =====================  ==================
+Mode                        Tile                Tile drop, VDD / VSS   Block, 16 tiles
+==========================  ==================  =====================  ==================
+Steady trellis operation    29.63 mW            0.248% / 0.202%        about 511 mW
+Handover workload           18.55 mW            0.261% / 0.208%        333.5 mW
+DFE alone                   5.48 mW             not measured           about 124 mW
+==========================  ==================  =====================  ==================
+
+The tile's steady trellis figures are ``signoff --only power,ir`` on the
+layout of d5cf3b8 after detailed routing, before its post-route repair,
+with the bench's ``+test=trellis`` run (run record Power and drop at steady
+trellis operation). The handover figures are the tile's own ``signoff`` run
+in the release, and the DFE figure is ``tests/power/run.sh`` on the same
+layout (run record Tile power by detector mode). The tile's worst node is a
+leaf clock buffer near its middle column, whose current flows in every mode,
+so the drop grows far less than the power. The top was not rebuilt for
+these figures. Its own cells draw 36.8 mW on the handover workload (the
+release's top, 0063716), and with each tile's current drawn along its straps
+the top drops 1.00% on VDD and 0.66% on VSS there (``flow/mlse_top/ir_check.tcl``
+through ``make ir-check``, run records Top static drop with the tiles'
+current along their straps and Release 1.0). The block's power in the other
+modes adds sixteen tiles to those 36.8 mW, and is an estimate. The top's
+drop at steady trellis operation has not been measured. The sign-off tool's
+own figure for the top's drop is still open (`Open items`_).
 
 Clocks
 ------

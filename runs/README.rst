@@ -415,3 +415,25 @@ built. Commit is the commit whose files made the figures.
      - 0 router violations, deck pass at both levels
      - 4,143 (top's own cells)
      - :doc:`2026-12-27-release-1.0`
+   * - Tile on a denser grid (M5 straps every 4.032 um), power and drop at steady trellis operation
+     - 78ff4df, 7231e22, babe993
+     - tile
+     - GDS; ``signoff --only power,ir,slack,clocks``: setup FAIL (scan enable rerouted on M3), drop 0.190% (VDD), 0.166% (VSS) at 30.47 mW; reverted in b0e73bc
+     - -77.5
+     - -63,790
+     - +0.5
+     - 2 after the post-route repair, 0 at detailed route
+     - 0 router violations
+     -
+     - :doc:`2026-12-27-trellis-power-and-model-ocv`
+   * - Tile of the release's layout at steady trellis operation
+     - b5c595d (tile scripts), bench and configurations of 2d0b6e4
+     - tile
+     - detailed route; ``signoff --only power,ir`` at steady trellis operation: 29.63 mW, drop 0.248% (VDD), 0.202% (VSS), PASS
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     -
+     - :doc:`2026-12-27-trellis-power-and-model-ocv`

@@ -19,52 +19,41 @@ The RTL is frozen at commit 54863fc (see the specification's last section),
 with one change allowed after the freeze: `dec_valid` takes the west reset
 branch (39d72ba, from a setup miss of the second routed top).
 
-**Release 1.0 is commit 0063716, and it is not signed off.** A clean clone
-of 0063716, with an empty `build/` and `HOME`, ran `make -j2 -k signoff`,
-and `signoff run --release` ran at each level on its results
-([release record](runs/2026-12-27-release-1.0.rst)). Every figure in this
-section and in the table comes from that run unless it names another.
+**The design is not signed off.** Release 1.0 (commit 0063716, below) is
+the last build of both levels. Since then, at 2d0b6e4:
 
-- **Tile: `SIGNOFF PASS`** in `make signoff` (27 items; its figures equal
-  the recorded ones of d5cf3b8, whose layout it repeated), and **`SIGNOFF
-  FAIL` at the release** on the mutants item alone: at a release only the
-  design's own bench counts, and the tile's own bench (the top's bench,
-  reaching the tile through tile 0) catches 11 of the 20 control-logic
-  mutants, against 14. The tile's bench (`tests/tile/mlse_tile_tb.sv`)
-  catches the other nine but counts as an extra bench, which a release
-  leaves out. The survivors are in the tile's reset, `test_mode` and
-  port-enable logic.
-- **Top: `SIGNOFF FAIL`** in `make signoff`, on two items. The drop item
-  is open as a fault of the tool (signoff 1.6d applies each tile's current
-  at the tile's centre line: 4.27% on VDD and 3.55% on VSS); the
-  project's own analysis with the current along the tiles' straps stands
-  in (`make ir-check`: 1.00% on VDD and 0.66% on VSS against 1.6%, which with the tile's 0.261% is under 2%). The `levels` item read the tile's release
-  run, which had been written into `build/signoff/release_tile` beside the
-  build and says FAIL, in place of the tile's `make signoff` run, which
-  says PASS. The other 28 items pass: setup at every corner
-  in both modes, hold, port skew, clock slew, the electrical limits, DRC
-  (0), LVS, routing, equivalence, gate-level simulation, coverage, mutants
-  (27 of 30, 20 of 20) and the record (26 of 26 figures within 2%).
-  Run alone after the tile's release run was moved out of `build/`,
-  `levels` passes. At the release the top is `SIGNOFF FAIL` (28 passed):
-  the drop item fails there (an item on the pending list fails at a
-  release), and `levels` reads the tile's failing release run.
-- **`make -j2 -k signoff` took 5.3 hours (18,975 s)** from the clean checkout, against
-  the 4.5 hours it may take: the tile 30 minutes to the views that the
-  top's flow reads, the top's flow 3.4 hours to its final files (one hold
-  route, where the run before needed two), the top's `signoff` 62 minutes
-  beside the own checks. Because `signoff-top` failed, make left out
-  `make ir-check`, which then ran on its own (`make ir-check`).
-- **Own checks** on the final files: check_final at both levels, the
-  clock report (SS and FF, both levels), scan shift through all 36 chains
-  of the top (60,044 flops) and both of the tile, the four-state reset
-  simulation (three seeds) and flat timing of the top with all sixteen
-  tiles (setup +4.6 ps, hold +2.5 ps, no pin over its slew limit) pass.
-  So do the hand-off views (`make views`, 60 of 60 read-back items) and
-  the bench's 16 runs on the final netlists (10 handovers each way in
-  48,000 cycles, the RTL's FIGURE lines).
+- **Power and drop are judged at steady trellis operation.** The trellis is
+  the detector after every core reset and on any channel whose count stays
+  above `THRESH_LO`, so the bench has a run that holds it (`+test=trellis`,
+  a valid window in every cycle), and `[power]` of both levels reads it.
+  `signoff/NAME.handover.toml` and `NAME.dfe.toml` give power and drop in
+  the other modes (`make power-modes`).
+- **Tile: no whole `signoff` run yet at the new activity.** Its layout is
+  the release's (the tile's layout scripts are those of b5c595d), whose
+  grid meets the drop there: 0.248% (VDD) and 0.202% (VSS) against 0.4%, at
+  29.63 mW, by `signoff --only power,ir` on that tile after detailed
+  routing ([run record](runs/2026-12-27-trellis-power-and-model-ocv.rst)). A denser grid,
+  tried first on an estimate of 0.41%, missed setup by 77.5 ps on the scan
+  enable's reroute and was reverted (its scripts are at 78ff4df).
+- **Timing models carry the block's 5% OCV** on every check arc, in the
+  tile's views that the top reads and in both levels' hand-off models, and
+  the hand-off models' clock tree paths carry it too. The read-back now
+  holds each model, timed with a chip's derates, to the netlist timed with
+  the block's. On the tile of the first grid attempt the hand-off models pass
+  it (+0.00 ps on every setup, hold and insertion arc at SS and FF), and the
+  models that the release's script wrote fail it by up to 26.5 ps.
+- **Top: not rebuilt.** Its flow at 2d0b6e4 reads the tile's views with OCV
+  and keeps 45 ps (was 60 ps) of setup on paths into a tile, and has not
+  been run. The top's figures below are the release's, on the handover
+  activity and the tile's views without OCV. Its power and drop at steady
+  trellis operation are not measured.
 
 ## Release 1.0
+
+The last build of both levels: a clean clone of 0063716, with an empty
+`build/` and `HOME`, ran `make -j2 -k signoff`, and `signoff run --release`
+ran at each level on its results ([release
+record](runs/2026-12-27-release-1.0.rst)).
 
 What is signed off: the tile, by `make signoff`'s `signoff` run (`SIGNOFF
 PASS`), not by the release bars.
@@ -97,13 +86,16 @@ Open items). `tb/pending` has no rows.
 | Channels between tiles | at most 12 um | 6.48 um | check_final, release run, 0063716 |
 | Tile utilization | 58% | 57.8% routed | check_final, release run, 0063716 |
 | SLVT share | at most 35% per level | tile 25.2%, top 9.4% of cells, routed | check_final, release run, 0063716 |
-| Tile static IR drop | at most 0.4% | 0.261% (VDD), 0.208% (VSS) | tile's `signoff`, release run, 0063716 |
+| Tile static IR drop, steady trellis operation | at most 0.4% | 0.248% (VDD), 0.202% (VSS) at 29.63 mW, after detailed routing | `signoff --only power,ir`, tile layout scripts of b5c595d, bench of 2d0b6e4 ([record](runs/2026-12-27-trellis-power-and-model-ocv.rst)) |
+| Tile static IR drop, handover workload | at most 0.4% | 0.261% (VDD), 0.208% (VSS) at 18.55 mW | tile's `signoff`, release run, 0063716 |
+| Tile power, DFE alone | - | 5.48 mW (drop not measured) | `tests/power/run.sh`, tile of d5cf3b8 |
+| Block power by mode | - | steady trellis about 511 mW, handover workload 333.5 mW, DFE alone about 124 mW (the top's own 36.8 mW from the workload; the trellis and DFE figures are estimates) | top's `signoff`, release run, 0063716, and the tile's figures above |
 | Tile DRC, LVS | clean | clean | same |
 | Tile clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | port skew 35.8 / 28.9 / 25.0 ps (SS/TT/FF), slew 36.5 ps | same |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | top's `signoff`, release run, 0063716 |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the tile's bench; 29 of 30, 11 of 20 by its own bench alone (the release bar) | tile's `signoff` and `--release`, release run, 0063716 |
 | Coverage | 90% lines and branches | 100% and 100% (tile), 99.7% and 99.2% (top) | `signoff`, release run, 0063716 |
-| Top static IR drop | at most 1.6% | tool item (4.27% VDD, 3.55% VSS); own analysis 1.00% VDD, 0.66% VSS | top's `signoff` and `make ir-check`, release run, 0063716 |
+| Top static IR drop, handover workload | at most 1.6% | tool item (4.27% VDD, 3.55% VSS); own analysis 1.00% VDD, 0.66% VSS; steady trellis operation not measured | top's `signoff` and `make ir-check`, release run, 0063716 |
 | Top DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations; power 333.5 mW | top's `signoff`, release run, 0063716 |
 | Top clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 775 ps (SS mean), port skew 28.3 / 32.8 / 37.5 ps (SS/TT/FF), slew 38.5 ps | same |
 | Top slew | at most 320 ps | 287.3 ps worst at SS; flat timing: no pin over, the tiles' insides included | same, and flat timing |
@@ -174,3 +166,10 @@ tiles' current along their straps (`make ir-check`, after the top's
 `signoff`), and the hand-off views of both levels (`make views`, see
 [integration notes](doc/integration.rst)), each read back and held to its
 layout.
+
+    make power-modes
+
+runs power and drop of both levels in the handover workload and with the
+DFE alone, after the top's `signoff` (each level's
+`signoff/NAME.handover.toml` and `NAME.dfe.toml`, the top on the tile's run
+of the same mode), and the top's own drop analysis on their power tables.
