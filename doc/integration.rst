@@ -286,18 +286,17 @@ trellis operation, the detector after every core reset and on any channel whose 
 ==========================  ==================  =====================  ==================
 Mode                        Tile                Tile drop, VDD / VSS   Block, 16 tiles
 ==========================  ==================  =====================  ==================
-Steady trellis operation    29.63 mW            0.248% / 0.202%        about 511 mW
+Steady trellis operation    29.72 mW            0.224% / 0.220%        about 512 mW
 Handover workload           18.55 mW            0.261% / 0.208%        333.5 mW
 DFE alone                   5.48 mW             not measured           about 124 mW
 ==========================  ==================  =====================  ==================
 
 The tile's steady trellis figures are ``signoff --only power,ir`` on the
-layout of d5cf3b8 after detailed routing, before its post-route repair,
-with the bench's ``+test=trellis`` run (run record Power and drop at steady
-trellis operation). The handover figures are the tile's own ``signoff`` run
+final tile of the layout of d5cf3b8, with the bench's ``+test=trellis`` run
+(run record Power and drop at steady trellis operation). The handover figures are the tile's own ``signoff`` run
 in the release, and the DFE figure is ``tests/power/run.sh`` on the same
 layout (run record Tile power by detector mode). The tile's worst node is a
-leaf clock buffer near its middle column, whose current flows in every mode,
+clock buffer near its middle column, whose current flows in every mode,
 so the drop grows far less than the power. The top was not rebuilt for
 these figures. Its own cells draw 36.8 mW on the handover workload (the
 release's top, 0063716), and with each tile's current drawn along its straps

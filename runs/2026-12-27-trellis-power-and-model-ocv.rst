@@ -45,15 +45,31 @@ repair), gives:
    PASS  ir           drop/VDD: 0.24829 % (at most 0.4), 1.74 mV at clkbuf_leaf_19_u_gate_mlse[9].gated_clk (17.226, 76.95)
                       drop/VSS: 0.202 % (at most 0.4), 1.41 mV at clkbuf_2_3__f_core_clk_regs (17.55, 197.1)
 
-The worst node is a leaf clock buffer near the tile's middle column, whose
+The worst node is a clock buffer near the tile's middle column, whose
 current is the clock tree's in either detector mode, so the drop does not
 grow with the tile's total. On the final tile:
 
-The post-route repair of that tile was stopped once for lack of memory
-beside the first attempt and the top. Run again, it had not reached the
-final files when this record was written, so the drop of the final tile at
-the new activity is not yet measured. The release's final tile read 0.261%
-(VDD) and 0.208% (VSS) on the handover workload, also at a clock buffer.
+The same run on the final tile of b5c595d's scripts, whose routed picture
+is byte for byte the release's (``runs/mlse_tile_routed.png``), with the
+flow's own final report at SS +19.6 ps of setup and +14.3 ps of hold as in
+the release:
+
+.. code-block:: text
+
+   PASS  power        29.72 mW on the run test=trellis, mode func, corner TT
+   PASS  ir           drop/VDD: 0.22371 % (at most 0.4), 1.57 mV at clkbuf_1_0__f_u_gate_mlse[8].gated_clk (17.442, 115.29)
+                      drop/VSS: 0.21971 % (at most 0.4), 1.54 mV at clkbuf_2_2__f_core_clk_regs (17.496, 197.1)
+
+==========================  ========  ==============  ==============
+Tile of the release         Power     Drop, VDD       Drop, VSS
+==========================  ========  ==============  ==============
+Handover workload, final    18.55 mW  0.261%          0.208%
+Steady trellis, routed      29.63 mW  0.248%          0.202%
+Steady trellis, final       29.72 mW  0.224%          0.220%
+==========================  ========  ==============  ==============
+
+The handover figures are the release's own ``signoff`` run. The release's
+grid therefore needs no mend.
 
 A first attempt had been made before these runs, on the estimate: M5 straps
 of each rail every 4.032 um (was 5.376 um) with a VSS strap at both edges
@@ -77,15 +93,17 @@ port's margin, per data edge (``flow/common/model_ocv.tcl``), in the tile's
 views that the top reads and in both levels' hand-off models. The hand-off
 models' clock tree paths are written from the insertion delays with the
 derates, because the chip's derate does not reach them. The largest shares
-on the views of the first attempt's routed tile (``model_ocv`` lines of the
-views' logs):
+(``model_ocv`` lines of the views' logs), on the hand-off models of the
+release's layout (the final tile of b5c595d's scripts, written with the
+script of 2d0b6e4) and, for TT, on the views of the first attempt's routed
+tile:
 
 ======  ===============  ===============
 Corner  Setup (ps)       Hold (ps)
 ======  ===============  ===============
-SS      26.29            26.48
-TT      24.82            20.30
-FF      22.16            16.57
+SS      24.36            23.68
+TT      24.82 (attempt)  20.30 (attempt)
+FF      17.96            15.03
 ======  ===============  ===============
 
 ``check_views`` now times the netlist with the block's derates and the
@@ -102,28 +120,30 @@ script, on the same tile, it fails:
    FAIL insertion_ff         4 arcs, model - netlist at most -10.98 ps (core_clk fall_max)
 
 The first version of the new script derated the check arcs only and still
-missed the insertion delay by 16.43 ps (SS) and 10.98 ps (FF), which led to
-the clock tree paths' rewrite (2d0b6e4). With it:
+missed the insertion delay by 16.43 ps (SS) and 10.98 ps (FF), on the first
+attempt's tile, which led to the clock tree paths' rewrite (2d0b6e4). With
+it, on the release's layout (``make views-tile`` with ``HANDOFF_TILE_FINAL``
+at the final tile of b5c595d's scripts, then
+``flow/common/check_views.sh --levels mlse_tile``):
 
 .. code-block:: text
 
-   PASS setup_ss             236 arcs, model - netlist at most +0.00 ps (core_clk ref_level[115])
-   PASS hold_ss              236 arcs, model - netlist at most -0.00 ps (core_clk win_valid)
-   PASS late_ss              15 arcs, model - netlist at most -1.18 ps (core_clk out_dec[2])
+   PASS setup_ss             236 arcs, model - netlist at most +0.00 ps (core_clk sel_dfe)
+   PASS hold_ss              236 arcs, model - netlist at most -0.00 ps (core_clk ref_level[9])
+   PASS late_ss              15 arcs, model - netlist at most -1.32 ps (core_clk out_dec[11])
    PASS insertion_ss         4 arcs, model - netlist at most +0.00 ps (core_clk fall_max)
-   PASS setup_ff             236 arcs, model - netlist at most +0.00 ps (core_clk ref_level[11])
-   PASS hold_ff              236 arcs, model - netlist at most +0.00 ps (core_clk ref_level[62])
-   PASS late_ff              15 arcs, model - netlist at most -0.98 ps (core_clk out_dec[2])
+   PASS setup_ff             236 arcs, model - netlist at most +0.00 ps (core_clk win_data[42])
+   PASS hold_ff              236 arcs, model - netlist at most -0.00 ps (core_clk ref_level[61])
+   PASS late_ff              15 arcs, model - netlist at most -1.01 ps (core_clk out_dec[0])
    PASS insertion_ff         4 arcs, model - netlist at most +0.00 ps (core_clk fall_max)
    check_views: PASS
 
-The check and insertion arcs agree to the printed digit because the share
-is measured with the same timer on the same netlist. The read-back still
-catches a model whose share is missing or misplaced, as above, and a
-clock-to-output that a chip's derate would take wrongly. These runs were
-on the first attempt's tile (``make views-tile``, then
-``flow/common/check_views.sh --levels mlse_tile``). The views of the
-release's layout and the top's were not written with the new script.
+The first attempt's tile gave the same verdict. The check and insertion
+arcs agree to the printed digit because the share is measured with the
+same timer on the same netlist. The read-back still catches a model whose
+share is missing or misplaced, as above, and a clock-to-output that a
+chip's derate would take wrongly. The top's models were not written with
+the new script.
 
 Top
 ---
@@ -146,8 +166,9 @@ Not checked
   with the stand-in.
 - The top's timing on the tile's views with OCV, flat timing, and the top's
   hand-off models with OCV.
-- The tile's whole ``signoff`` run at the new activity, its drop on the
-  final layout, and its power and drop in the handover and DFE modes with
-  the new configurations (``make power-modes`` was not run).
+- The tile's whole ``signoff`` run at the new activity (only power and
+  drop ran), and its power and drop in the handover and DFE modes with the
+  new configurations (``make power-modes`` was not run). The DFE mode's
+  drop is not measured.
 - The bench's new runs on the final netlists, and the mutants and coverage
   with them.

@@ -427,12 +427,12 @@ built. Commit is the commit whose files made the figures.
      -
      - :doc:`2026-12-27-trellis-power-and-model-ocv`
    * - Tile of the release's layout at steady trellis operation
-     - b5c595d (tile scripts), bench and configurations of 2d0b6e4
+     - b5c595d (tile scripts), bench, configurations and view scripts of 2d0b6e4
      - tile
-     - detailed route; ``signoff --only power,ir`` at steady trellis operation: 29.63 mW, drop 0.248% (VDD), 0.202% (VSS), PASS
-     - not run
-     - not run
-     - not run
+     - GDS (routed picture the release's byte for byte); ``signoff --only power,ir`` at steady trellis operation: 29.72 mW, drop 0.224% (VDD), 0.220% (VSS), PASS (after detailed routing 29.63 mW, 0.248%, 0.202%); hand-off models with the block's OCV, read-back PASS
+     - +19.6 (flow's final report)
+     - 0.0
+     - +14.3 (SS), +3.5 (FF), flow's final report
      - 0
      - not run
      -

@@ -29,19 +29,21 @@ the last build of both levels. Since then, at 2d0b6e4:
   `signoff/NAME.handover.toml` and `NAME.dfe.toml` give power and drop in
   the other modes (`make power-modes`).
 - **Tile: no whole `signoff` run yet at the new activity.** Its layout is
-  the release's (the tile's layout scripts are those of b5c595d), whose
-  grid meets the drop there: 0.248% (VDD) and 0.202% (VSS) against 0.4%, at
-  29.63 mW, by `signoff --only power,ir` on that tile after detailed
-  routing ([run record](runs/2026-12-27-trellis-power-and-model-ocv.rst)). A denser grid,
+  the release's (the tile's layout scripts are those of b5c595d, and the
+  rebuilt tile's routed picture is the release's byte for byte), whose
+  grid meets the drop there: 0.224% (VDD) and 0.220% (VSS) against 0.4%, at
+  29.72 mW, by `signoff --only power,ir` on the final tile
+  ([run record](runs/2026-12-27-trellis-power-and-model-ocv.rst)). A denser grid,
   tried first on an estimate of 0.41%, missed setup by 77.5 ps on the scan
   enable's reroute and was reverted (its scripts are at 78ff4df).
 - **Timing models carry the block's 5% OCV** on every check arc, in the
   tile's views that the top reads and in both levels' hand-off models, and
   the hand-off models' clock tree paths carry it too. The read-back now
   holds each model, timed with a chip's derates, to the netlist timed with
-  the block's. On the tile of the first grid attempt the hand-off models pass
-  it (+0.00 ps on every setup, hold and insertion arc at SS and FF), and the
-  models that the release's script wrote fail it by up to 26.5 ps.
+  the block's. The tile's hand-off models of the release's layout pass it
+  (+0.00 ps on every setup, hold and insertion arc at SS and FF, at most
+  1.32 ps on clock-to-output), and models written by the release's script
+  fail it by up to 26.5 ps.
 - **Top: not rebuilt.** Its flow at 2d0b6e4 reads the tile's views with OCV
   and keeps 45 ps (was 60 ps) of setup on paths into a tile, and has not
   been run. The top's figures below are the release's, on the handover
@@ -86,10 +88,10 @@ Open items). `tb/pending` has no rows.
 | Channels between tiles | at most 12 um | 6.48 um | check_final, release run, 0063716 |
 | Tile utilization | 58% | 57.8% routed | check_final, release run, 0063716 |
 | SLVT share | at most 35% per level | tile 25.2%, top 9.4% of cells, routed | check_final, release run, 0063716 |
-| Tile static IR drop, steady trellis operation | at most 0.4% | 0.248% (VDD), 0.202% (VSS) at 29.63 mW, after detailed routing | `signoff --only power,ir`, tile layout scripts of b5c595d, bench of 2d0b6e4 ([record](runs/2026-12-27-trellis-power-and-model-ocv.rst)) |
+| Tile static IR drop, steady trellis operation | at most 0.4% | 0.224% (VDD), 0.220% (VSS) at 29.72 mW | `signoff --only power,ir` on the final tile, tile layout scripts of b5c595d, bench and configuration of 2d0b6e4 ([record](runs/2026-12-27-trellis-power-and-model-ocv.rst)) |
 | Tile static IR drop, handover workload | at most 0.4% | 0.261% (VDD), 0.208% (VSS) at 18.55 mW | tile's `signoff`, release run, 0063716 |
 | Tile power, DFE alone | - | 5.48 mW (drop not measured) | `tests/power/run.sh`, tile of d5cf3b8 |
-| Block power by mode | - | steady trellis about 511 mW, handover workload 333.5 mW, DFE alone about 124 mW (the top's own 36.8 mW from the workload; the trellis and DFE figures are estimates) | top's `signoff`, release run, 0063716, and the tile's figures above |
+| Block power by mode | - | steady trellis about 512 mW, handover workload 333.5 mW, DFE alone about 124 mW (the top's own 36.8 mW from the workload; the trellis and DFE figures are estimates) | top's `signoff`, release run, 0063716, and the tile's figures above |
 | Tile DRC, LVS | clean | clean | same |
 | Tile clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | port skew 35.8 / 28.9 / 25.0 ps (SS/TT/FF), slew 36.5 ps | same |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | top's `signoff`, release run, 0063716 |
