@@ -297,7 +297,7 @@ final tile of the layout of d5cf3b8, with the bench's ``+test=trellis`` run
 in the release, and the DFE figure is ``tests/power/run.sh`` on the same
 layout (run record Tile power by detector mode). The tile's worst node is a
 clock buffer near its middle column, whose current flows in every mode,
-so the drop grows far less than the power. The top was not rebuilt for
+so the drop does not follow the tile's total power. The top was not rebuilt for
 these figures. Its own cells draw 36.8 mW on the handover workload (the
 release's top, 0063716), and with each tile's current drawn along its straps
 the top drops 1.00% on VDD and 0.66% on VSS there (``flow/mlse_top/ir_check.tcl``
