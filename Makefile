@@ -69,6 +69,8 @@ check-placed-top: top-place-early
 # the run's 73 minutes (top of 144d143).
 SIGNOFF_JOBS ?= 12
 TILE_SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 TILE_FINAL_V := $(TILE_FINAL)/6_final.v
 TOP_FINAL_V  := $(TOP_FINAL)/6_final.v
 
@@ -78,10 +80,10 @@ TOP_FINAL_V  := $(TOP_FINAL)/6_final.v
 signoff: signoff-tile signoff-top own-checks views
 
 signoff-tile: tile-final
-	signoff run signoff/mlse_tile.toml --out build/signoff/mlse_tile -j $(TILE_SIGNOFF_JOBS)
+	signoff run signoff/mlse_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/mlse_tile -j $(TILE_SIGNOFF_JOBS)
 
 signoff-top: top-final signoff-tile
-	signoff run signoff/mlse_top.toml --out build/signoff/mlse_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/mlse_top.toml $(SIGNOFF_FLAGS) --out build/signoff/mlse_top -j $(SIGNOFF_JOBS)
 
 # Power and drop in the other detector modes
 # Each level runs as in its sign-off run but for the activity: the whole
