@@ -1,5 +1,7 @@
 name,figure,value
-mlse_tile,bench_cycles,48838
+mlse_tile,bench_cycles,6668
+mlse_tile,bench_dfe_from_ns,5909
+mlse_tile,bench_dfe_to_ns,7032
 mlse_tile,bench_handover_run_cycles,48000
 mlse_tile,bench_handovers_to_dfe,10
 mlse_tile,bench_handovers_to_mlse,10
@@ -7,6 +9,9 @@ mlse_tile,bench_latency_dfe_cycles,21
 mlse_tile,bench_latency_mlse_cycles,21
 mlse_tile,bench_lookahead_depth,4
 mlse_tile,bench_symbols_per_cycle,96
+mlse_tile,bench_trellis_cycles,6109
+mlse_tile,bench_trellis_from_ns,469
+mlse_tile,bench_trellis_to_ns,5889
 mlse_tile,cell_area_um2,5536.24
 mlse_tile,core_area_um2,9701.18
 mlse_tile,die_area_um2,9741.77
@@ -14,7 +19,7 @@ mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,2
 mlse_tile,hold_slack_ns,0.003463
 mlse_tile,period_ns,0.9035
-mlse_tile,power_mw,18.547
+mlse_tile,power_mw,29.7246
 mlse_tile,setup_slack_ns,0.019756
 mlse_tile,synth_cells,40945
 mlse_tile,timed_endpoints,17666
