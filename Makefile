@@ -89,20 +89,21 @@ signoff-top: top-final signoff-tile
 # Each level runs as in its sign-off run but for the activity: the whole
 # handover workload, or its stretch of the DFE alone. The top takes the
 # tile's run of the same mode, and the stand-in of the top's drop reads both.
+# A miss in one mode does not stop the others; the target fails at the end.
 POWER_MODES := handover dfe
 POWER_MODES_OUT := build/power_modes
 .PHONY: power-modes
 power-modes: signoff-top
-	for mode in $(POWER_MODES); do \
+	status=0; for mode in $(POWER_MODES); do \
 	  signoff run signoff/mlse_tile.$$mode.toml --only power,ir --out $(POWER_MODES_OUT)/mlse_tile.$$mode \
-	    -j $(TILE_SIGNOFF_JOBS) || exit 1; \
+	    -j $(TILE_SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/mlse_top.$$mode.toml --only power,ir \
 	    -D tile_report=$(POWER_MODES_OUT)/mlse_tile.$$mode/report.json \
-	    --out $(POWER_MODES_OUT)/mlse_top.$$mode -j $(SIGNOFF_JOBS) || exit 1; \
+	    --out $(POWER_MODES_OUT)/mlse_top.$$mode -j $(SIGNOFF_JOBS) || status=1; \
 	  IR_CHECK_TOP_POWER=$(POWER_MODES_OUT)/mlse_top.$$mode/power/instances.tsv \
 	    IR_CHECK_TILE_POWER=$(POWER_MODES_OUT)/mlse_tile.$$mode/power/instances.tsv \
-	    $(MAKE) ir-check IR_CHECK_BUILD=$(POWER_MODES_OUT)/ir.$$mode || exit 1; \
-	done
+	    $(MAKE) ir-check IR_CHECK_BUILD=$(POWER_MODES_OUT)/ir.$$mode || status=1; \
+	done; exit $$status
 
 own-checks: check-final clock-report scan-final reset-final flat-timing netlist-handover top-ir-check
 
