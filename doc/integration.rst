@@ -287,25 +287,28 @@ trellis operation, the detector after every core reset and on any channel whose 
 Mode                        Tile                Tile drop, VDD / VSS   Block, 16 tiles
 ==========================  ==================  =====================  ==================
 Steady trellis operation    29.72 mW            0.224% / 0.220%        about 512 mW
-Handover workload           18.55 mW            0.261% / 0.208%        333.5 mW
-DFE alone                   5.48 mW             not measured           about 124 mW
+Handover workload           18.56 mW            0.261% / 0.208%        333.5 mW
+DFE alone                   5.50 mW             0.461% / 0.194%        about 125 mW
 ==========================  ==================  =====================  ==================
 
-The tile's steady trellis figures are ``signoff --only power,ir`` on the
-final tile of the layout of d5cf3b8, with the bench's ``+test=trellis`` run
-(run record Power and drop at steady trellis operation). The handover figures are the tile's own ``signoff`` run
-in the release, and the DFE figure is ``tests/power/run.sh`` on the same
-layout (run record Tile power by detector mode). The tile's worst node is a
-clock buffer near its middle column, whose current flows in every mode,
-so the drop does not follow the tile's total power. The top was not rebuilt for
-these figures. Its own cells draw 36.8 mW on the handover workload (the
-release's top, 0063716), and with each tile's current drawn along its straps
-the top drops 1.00% on VDD and 0.66% on VSS there (``flow/mlse_top/ir_check.tcl``
-through ``make ir-check``, run records Top static drop with the tiles'
-current along their straps and Release 1.0). The block's power in the other
-modes adds sixteen tiles to those 36.8 mW, and is an estimate. The top's
-drop at steady trellis operation has not been measured. The sign-off tool's
-own figure for the top's drop is still open (`Open items`_).
+The tile's steady trellis figures are its ``signoff`` run at d14a1b2 on the
+release's layout, and the other modes' are ``signoff --only power,ir``
+with ``signoff/mlse_tile.handover.toml`` and ``mlse_tile.dfe.toml`` on the
+same tile (run record Both levels on the timing models with OCV, power and
+drop by detector mode). With the DFE alone the tile misses its 0.4% on
+VDD: the root buffer of a DFE clock gate's tree stands 2 um east of the
+tile's last VDD strap, where the rails are fed from one side only, and
+draws its largest current in that mode (`Open items`_). The tile's other
+worst nodes are clock buffers too, whose current does not follow the
+tile's total power. The top was not rebuilt for these figures. Its own
+cells draw 36.8 mW on the handover workload (the release's top, 0063716),
+and with each tile's current drawn along its straps the top drops 1.00% on
+VDD and 0.66% on VSS there (``flow/mlse_top/ir_check.tcl`` through ``make
+ir-check``, run records Top static drop with the tiles' current along
+their straps and Release 1.0). The block's power in the other modes adds
+sixteen tiles to those 36.8 mW, and is an estimate. The top's drop at
+steady trellis operation has not been measured. The sign-off tool's own
+figure for the top's drop is still open (`Open items`_).
 
 Clocks
 ------
@@ -593,6 +596,15 @@ included. It is not signed off on these items:
        and 0.66% on the final top of the release (TT power, ideal bumps),
        which the open item lists as the stand-in. With the tile's 0.261% the
        block stays inside its 2%.
+   * - Static drop, tile, DFE alone
+     - 0.461% on VDD against 0.4%, at 5.50 mW (d14a1b2, the release's layout)
+     - The root buffer of the first DFE clock gate's tree (x = 36.99 um)
+       stands 2 um east of the tile's last VDD strap, and the rails east of
+       that strap are fed from one side only. A VDD strap at the tile's east
+       edge, as VSS has, would mend it, with one more supply pin on each
+       tile; it has not been made. The block then draws about 125 mW, and
+       the top's drop in this mode has not been measured; by proportion to
+       the handover workload's 1.00% it would be about 0.4%, an estimate.
    * - Release bars
      - tile: mutants; top: the drop item and the tile's release
      - Nothing may be open at a release. The tile's item is a test to

@@ -437,3 +437,14 @@ built. Commit is the commit whose files made the figures.
      - not run
      -
      - :doc:`2026-12-27-trellis-power-and-model-ocv`
+   * - Tile, whole ``signoff`` run at steady trellis operation on the release's layout (recorded), and its power and drop by detector mode
+     - d14a1b2
+     - tile
+     - ``signoff`` PASS (27 passed): 29.72 mW, drop 0.224% (VDD), 0.220% (VSS); handover workload 18.56 mW, 0.261%, 0.208%; DFE alone 5.50 mW, drop FAIL on VDD, 0.461% (0.194% VSS)
+     - +19.8
+     - 0.0
+     - +14.3 (SS), +3.5 (FF)
+     - 0
+     - 0 router violations, deck pass
+     - 5,536.2
+     - :doc:`2026-12-28-rebuild-on-ocv-views`

@@ -20,7 +20,9 @@ with one change allowed after the freeze: `dec_valid` takes the west reset
 branch (39d72ba, from a setup miss of the second routed top).
 
 **The design is not signed off.** Release 1.0 (commit 0063716, below) is
-the last build of both levels. Since then, at 2d0b6e4:
+the last build of both levels that ran to the end. At d14a1b2 the tile is
+signed off again and the top is being rebuilt
+([run record](runs/2026-12-28-rebuild-on-ocv-views.rst)):
 
 - **Power and drop are judged at steady trellis operation.** The trellis is
   the detector after every core reset and on any channel whose count stays
@@ -28,27 +30,32 @@ the last build of both levels. Since then, at 2d0b6e4:
   a valid window in every cycle), and `[power]` of both levels reads it.
   `signoff/NAME.handover.toml` and `NAME.dfe.toml` give power and drop in
   the other modes (`make power-modes`).
-- **Tile: no whole `signoff` run yet at the new activity.** Its layout is
-  the release's (the tile's layout scripts are those of b5c595d, and the
-  rebuilt tile's routed picture is the release's byte for byte), whose
-  grid meets the drop there: 0.224% (VDD) and 0.220% (VSS) against 0.4%, at
-  29.72 mW, by `signoff --only power,ir` on the final tile
-  ([run record](runs/2026-12-27-trellis-power-and-model-ocv.rst)). A denser grid,
-  tried first on an estimate of 0.41%, missed setup by 77.5 ps on the scan
-  enable's reroute and was reverted (its scripts are at 78ff4df).
+- **Tile: `SIGNOFF PASS` at d14a1b2** (`make signoff`'s run, figures in
+  `runs/signoff.csv`), on the release's layout: 29.72 mW at steady trellis
+  operation, drop 0.224% (VDD) and 0.220% (VSS) against 0.4%, setup
+  +19.8 ps and hold +14.3 ps at SS, hold +3.5 ps at FF. A denser grid, tried
+  first on an estimate of 0.41%, missed setup by 77.5 ps on the scan
+  enable's reroute and was reverted (its scripts are at 78ff4df, [run
+  record](runs/2026-12-27-trellis-power-and-model-ocv.rst)).
+- **Tile, DFE alone: the drop misses.** 0.461% on VDD against 0.4%, at
+  5.50 mW, at the root buffer of a DFE clock gate 2 um east of the tile's
+  last VDD strap, where the rails are fed from one side only. The sign-off
+  run reads the trellis activity, in which that buffer is off, and does not
+  see it. The mend, a VDD strap at the east edge, adds a supply pin and
+  needs new routes of both levels; it was not made.
 - **Timing models carry the block's 5% OCV** on every check arc, in the
   tile's views that the top reads and in both levels' hand-off models, and
-  the hand-off models' clock tree paths carry it too. The read-back now
-  holds each model, timed with a chip's derates, to the netlist timed with
-  the block's. The tile's hand-off models of the release's layout pass it
+  the hand-off models' clock tree paths carry it too. The read-back holds
+  each model, timed with a chip's derates, to the netlist timed with the
+  block's. The tile's hand-off models of the release's layout pass it
   (+0.00 ps on every setup, hold and insertion arc at SS and FF, at most
   1.32 ps on clock-to-output), and models written by the release's script
   fail it by up to 26.5 ps.
-- **Top: not rebuilt.** Its flow at 2d0b6e4 reads the tile's views with OCV
-  and keeps 45 ps (was 60 ps) of setup on paths into a tile, and has not
-  been run. The top's figures below are the release's, on the handover
-  activity and the tile's views without OCV. Its power and drop at steady
-  trellis operation are not measured.
+- **Top: rebuild not finished.** Its flow at d14a1b2 reads the tile's views
+  with OCV and keeps 45 ps (was 60 ps) of setup on paths into a tile. The
+  top's figures below are the release's, on the handover activity and the
+  tile's views without OCV. Its power and drop at steady trellis operation
+  are not measured.
 
 ## Release 1.0
 
@@ -82,20 +89,20 @@ Open items). `tb/pending` has no rows.
 | Handovers in one run of at most 50,000 cycles | 10 each way, bit-exact | 10 and 10 in 48,000 cycles | same |
 | Look-ahead depth | 4 to 8 | 4 | [depth sweep](runs/2026-12-23-depth-sweep.rst), be6bde4 |
 | Tile cells | about 42,000 (specification, Size) | 42,117 routed | release run, 0063716 |
-| Tile setup / hold, routed, extracted | 0 ps or better | +19.8 ps (SS), +109.6 (TT), +144.6 (FF) / +14.3 ps (SS), +8.4 (TT), +3.5 (FF), TNS 0 | tile's `signoff` PASS, release run, 0063716 |
+| Tile setup / hold, routed, extracted | 0 ps or better | +19.8 ps (SS), +109.6 (TT), +144.6 (FF) / +14.3 ps (SS), +8.4 (TT), +3.5 (FF), TNS 0 | tile's `signoff` PASS, d14a1b2 (the release's layout; the same in the release run, 0063716) |
 | Top setup / hold, routed, extracted | 0 ps or better | func +4.6 ps (SS), +167.4 (TT), +219.6 (FF), shift +96.2 ps (SS) / +11.4 ps (SS), +10.2 (TT), +2.5 (FF), both modes, TNS 0 | top's `signoff`, release run, 0063716 |
 | Outline | about 2.5:1, long side east-west | 717.984 x 288.36 um, 2.49:1 | check_final, release run, 0063716 |
 | Channels between tiles | at most 12 um | 6.48 um | check_final, release run, 0063716 |
 | Tile utilization | 58% | 57.8% routed | check_final, release run, 0063716 |
 | SLVT share | at most 35% per level | tile 25.2%, top 9.4% of cells, routed | check_final, release run, 0063716 |
-| Tile static IR drop, steady trellis operation | at most 0.4% | 0.224% (VDD), 0.220% (VSS) at 29.72 mW | `signoff --only power,ir` on the final tile, tile layout scripts of b5c595d, bench and configuration of 2d0b6e4 ([record](runs/2026-12-27-trellis-power-and-model-ocv.rst)) |
-| Tile static IR drop, handover workload | at most 0.4% | 0.261% (VDD), 0.208% (VSS) at 18.55 mW | tile's `signoff`, release run, 0063716 |
-| Tile power, DFE alone | - | 5.48 mW (drop not measured) | `tests/power/run.sh`, tile of d5cf3b8 |
-| Block power by mode | - | steady trellis about 512 mW, handover workload 333.5 mW, DFE alone about 124 mW (the top's own 36.8 mW from the workload; the trellis and DFE figures are estimates) | top's `signoff`, release run, 0063716, and the tile's figures above |
+| Tile static IR drop, steady trellis operation | at most 0.4% | 0.224% (VDD), 0.220% (VSS) at 29.72 mW | tile's `signoff` PASS, d14a1b2 ([record](runs/2026-12-28-rebuild-on-ocv-views.rst)) |
+| Tile static IR drop, handover workload | at most 0.4% | 0.261% (VDD), 0.208% (VSS) at 18.56 mW | `signoff/mlse_tile.handover.toml --only power,ir`, d14a1b2 |
+| Tile static IR drop, DFE alone | at most 0.4% | **0.461% (VDD), miss**; 0.194% (VSS), at 5.50 mW | `signoff/mlse_tile.dfe.toml --only power,ir`, d14a1b2 |
+| Block power by mode | - | steady trellis about 512 mW, handover workload 333.5 mW, DFE alone about 125 mW (the top's own 36.8 mW from the workload; the trellis and DFE figures are estimates) | top's `signoff`, release run, 0063716, and the tile's figures above |
 | Tile DRC, LVS | clean | clean | same |
 | Tile clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | port skew 35.8 / 28.9 / 25.0 ps (SS/TT/FF), slew 36.5 ps | same |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | top's `signoff`, release run, 0063716 |
-| Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the tile's bench; 29 of 30, 11 of 20 by its own bench alone (the release bar) | tile's `signoff` and `--release`, release run, 0063716 |
+| Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the tile's bench (d14a1b2 and the release run); 29 of 30, 11 of 20 by its own bench alone (the release bar) | tile's `signoff`, d14a1b2; `--release`, release run, 0063716 |
 | Coverage | 90% lines and branches | 100% and 100% (tile), 99.7% and 99.2% (top) | `signoff`, release run, 0063716 |
 | Top static IR drop, handover workload | at most 1.6% | tool item (4.27% VDD, 3.55% VSS); own analysis 1.00% VDD, 0.66% VSS; steady trellis operation not measured | top's `signoff` and `make ir-check`, release run, 0063716 |
 | Top DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations; power 333.5 mW | top's `signoff`, release run, 0063716 |
