@@ -37,6 +37,142 @@ read_sdc $root/constraints/mlse_top.func.sdc
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/vt_swaps.tcl
 source [file dirname [info script]]/clock_balance.tcl
+# Last setup margin
+# Where a path into a register of the top still has less than 5 ps once
+# every cell of its data path is SLVT, the register that captures it goes
+# to SLVT (a shorter setup time), and then the buffers of its clock leaf,
+# from the register up to the leaf buffer, go a Vt step slower one at a
+# time (a later capture edge). On the top of b6b45fc the balance stage left
+# ref_level[36] to u_mode_ctrl.auto_dfe at -2.1 ps at SS with every data
+# cell SLVT, the capture clock 103 ps ahead of the launch clock. A swap
+# stays only where that endpoint's slack improves, the worst setup slack
+# gets no worse (or stays over the margin), the worst hold slack stays at
+# zero or above (or no worse, if it is below), and, where the buffer also
+# clocks a port register, the port registers stay within 40 ps of their
+# mean at SS and FF (or no further than before). Buffers that clock a tile
+# are left alone. Returns the number of cells swapped.
+proc clock_leaf_sinks {cell} {
+  set sinks {}
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+    -filter "direction == input"] {
+    set load_cell [get_cells -of_objects $load]
+    if {[string match BUF* [get_property $load_cell ref_name]]} {
+      lappend sinks {*}[clock_leaf_sinks $load_cell]
+    } else {
+      lappend sinks $load_cell
+    }
+  }
+  return $sinks
+}
+proc clock_driver {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    return [get_cells -of_objects $driver]
+  }
+  return ""
+}
+proc endpoint_slack {pin} {
+  return [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+}
+proc port_worst {} {
+  global port_pins
+  set worst {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set values [lmap pin $port_pins {get_property $pin $property}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend worst [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value - $mean)}}]]
+  }
+  return $worst
+}
+proc setup_improving_swap {cell vt endpoint margin {ports 0}} {
+  set old [lindex [vt_of $cell] 1]
+  if {$ports} {
+    set spread [port_worst]
+  }
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set slack [endpoint_slack $endpoint]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  swap_vt $cell $vt
+  set worst_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set slack_after [endpoint_slack $endpoint]
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$slack_after > $slack + 0.05 && $worst_after >= min($worst, $margin) - 0.05 \
+      && ($hold_after >= 0 || $hold_after >= $hold - 0.05)} {
+    if {!$ports} {
+      return 1
+    }
+    set ok 1
+    foreach before $spread after [port_worst] {
+      if {$after > max($before, 40.0) + 0.05} {
+        set ok 0
+      }
+    }
+    if {$ok} {
+      return 1
+    }
+  }
+  swap_vt $cell $old
+  return 0
+}
+proc late_capture_swaps {report margin} {
+  global port_pins slower
+  set held [dict create]
+  foreach pin $port_pins {
+    dict set held [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set swaps 0
+  for {set round 0} {$round < 8} {incr round} {
+    set count 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $margin -sort_by_slack] {
+      set endpoint [get_property $path endpoint]
+      set register [get_cells -of_objects $endpoint]
+      set name [get_full_name $register]
+      if {[dict exists $held $name] || [get_property $register ref_name] eq "mlse_tile"} continue
+      set data_cells [path_cells [list $path] {L R}]
+      if {[llength $data_cells]} {
+        foreach cell_name $data_cells {
+          if {[guarded_swap [get_cells $cell_name] SL min 0]} {
+            incr count
+            puts $report "  $cell_name to SLVT"
+          }
+        }
+        continue
+      }
+      if {[lindex [vt_of $register] 1] in {L R} && [setup_improving_swap $register SL $endpoint $margin]} {
+        incr count
+        puts $report "  $name to SLVT"
+        continue
+      }
+      set buffer [clock_driver [get_pins -of_objects $register -filter "is_clock == 1"]]
+      while {$buffer ne "" && [string match BUF* [get_property $buffer ref_name]]} {
+        set ports 0
+        foreach sink [clock_leaf_sinks $buffer] {
+          if {[get_property $sink ref_name] eq "mlse_tile"} {
+            set ports 2
+          } elseif {[dict exists $held [get_full_name $sink]] && !$ports} {
+            set ports 1
+          }
+        }
+        if {$ports == 2} break
+        set vt [lindex [vt_of $buffer] 1]
+        if {[dict exists $slower $vt] \
+            && [setup_improving_swap $buffer [dict get $slower $vt] $endpoint $margin $ports]} {
+          incr count
+          puts $report "  [get_full_name $buffer] a step slower"
+          break
+        }
+        if {[string match clkbuf_leaf_* [get_full_name $buffer]]} break
+        set buffer [clock_driver [get_pins -of_objects $buffer -filter "direction == input"]]
+      }
+    }
+    incr swaps $count
+    puts $report "late capture round $round: $count cells; [slack_summary]"
+    flush $report
+    if {!$count} break
+  }
+  return $swaps
+}
+
 set margin_report [open $reports/6_final_margin.rpt w]
 set port_pins [port_clock_pins]
 puts $margin_report "before: [slack_summary]"
@@ -50,7 +186,8 @@ set_propagated_clock [all_clocks]
 puts $margin_report "clock: $tree_swaps tree nodes and $clock_swaps buffers below the taps; [slack_summary]"
 set margin_swaps [setup_swaps $margin_report 1]
 set hold_swaps [hold_swaps $margin_report]
-puts $margin_report "after: [slack_summary]; $margin_swaps cells to SLVT, $hold_swaps a step slower"
+set late_swaps [late_capture_swaps $margin_report 5]
+puts $margin_report "after: [slack_summary]; $margin_swaps cells to SLVT, $hold_swaps a step slower, $late_swaps for the last setup margin"
 puts $margin_report "after: port registers' clock [port_spread]"
 close $margin_report
 
