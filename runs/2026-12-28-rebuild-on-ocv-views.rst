@@ -11,15 +11,37 @@ operation.
 Build
 -----
 
-``make -j2 -k signoff SIGNOFF_FLAGS=--record`` at d14a1b2, on this machine's
-15 cores. The tile's layout is the release's: the tile's layout scripts are
-those of b5c595d (the same at d14a1b2), and its final database is the one
-built from them in the previous run, whose routed picture is
-``runs/mlse_tile_routed.png`` byte for byte. Only the tile's make file
-differed, in the list of the views stage's inputs; synthesis and layout
-did not rerun. The tile's views were written again at d14a1b2 (largest OCV
-share at SS 24.36 ps of setup and 23.68 ps of hold, as before), and the top
-was built from an empty ``build/mlse_top`` on them.
+``make -j2 -k signoff SIGNOFF_FLAGS=--record`` at b6b45fc, from an empty
+``build/``, on this machine's 15 cores. b6b45fc has the flow and
+constraints of d14a1b2; the commits between them change ``make
+power-modes`` and documents. The tile's layout scripts are those of b5c595d,
+so its layout is the release's: its sign-off run below gives the release's
+figures item for item, and ``runs/signoff.csv`` was written again with no
+change. The tile's views are written with the block's OCV (largest share at
+SS 24.36 ps of setup and 23.68 ps of hold, at FF 17.96 and 15.03 ps), and
+the top is built on them with 45 ps (was 60 ps) of setup kept on paths into
+a tile.
+
+An earlier build of the same scripts, at d14a1b2, was stopped by a restart
+of the machine in the top's eco stage; up to there it gave the same figures
+(at global route, WC setup -14.9 ps at ``u_mode_ctrl.auto_dfe``, WC hold
++10.8 ps, no overflow).
+
+Stage times of this build, in minutes (tile beside the top from the top's
+synthesis on):
+
+==============================  ======  ======
+Stage                           Tile    Top
+==============================  ======  ======
+Synthesis                       1.2     0.8
+Placement                       2.1     7.6
+Clock tree                      1.9     7.7
+Global route (with repair)      -       38.2
+Detailed route                  35.7    66.5
+Post-route repair and route     33.0    -
+ECO and its route               32.1    56.4
+Clock balance                   -       2.0
+==============================  ======  ======
 
 Tile
 ----
@@ -74,3 +96,68 @@ the sign-off run does not see it.
 The mend is a VDD strap near the east edge, which adds a tile supply pin
 and needs a new route of the tile and of the top. It was not made in this
 run, and the tile misses its share in this mode.
+
+Top
+---
+
+The balance stage left one path at -2.1 ps at SS, ``u_ref_table.ref_level[36]``
+to ``u_mode_ctrl.auto_dfe``, with every data cell already SLVT. The final
+stage's new step for the last setup margin (992ddda, in
+``flow/mlse_top/final.tcl``) ran in this build: 8 cells, setup +5.0 ps and
+hold +1.8 ps in the stage's own timing, port registers 46.2 ps (SS) and
+34.5 ps (FF) from their mean in that stage's figure. The final stage's own
+report names the cells (``reports/6_final_margin.rpt``).
+
+The top's ``signoff`` run (``--record``, runs/signoff.csv) ends
+``SIGNOFF OPEN mlse_top: 28 passed; open: ir``:
+
+.. code-block:: text
+
+   pass  slack:setup/func/SS: 0.005007 ns, u_ref_table.ref_level[36] to u_mode_ctrl.auto_dfe
+   pass  slack:hold/func/FF: 0.001816 ns, u_monitor.symbol_line[151] to u_monitor.symbol_line[205]/SI
+   pass  clocks:port_skew/func/FF/core_clk: 0.034075 ns (at most 0.045175)
+   pass  power:total: 512.2 mW on the run test=trellis, mode func, corner TT
+   fail  ir:drop/VDD: 6.8339 % (at most 1.6), 47.8 mV at g_tile[1].u_tile (71.532, 139.32)
+   fail  ir:drop/VSS: 5.6699 % (at most 1.6), 39.7 mV at g_tile[15].u_tile (688.416, 139.32)
+
+The drop item is the ``tool:`` row of ``signoff/pending``: the tool puts
+each tile's current at its centre line. The stand-in, ``make ir-check``
+with each tile's current along its straps, passes in every mode:
+
+==========================  ==============  ==============
+Top, stand-in               Drop, VDD       Drop, VSS
+==========================  ==============  ==============
+Steady trellis operation    1.059%          0.794%
+Handover workload           1.010%          0.609%
+DFE alone                   0.966%          0.500%
+==========================  ==============  ==============
+
+The top's ``--only power,ir`` runs of the other modes (``signoff/mlse_top.handover.toml``
+and ``mlse_top.dfe.toml`` with the tile's run of the same mode) read the
+tool item at 1.091% / 0.505% (handover) and 1.087% / 0.503% (DFE), worst at
+the top's own clock cells.
+
+Own checks in the same make: scan (36 chains), the reset simulation, flat
+timing (``FLAT TIMING PASS``) and the bench's 18 netlist runs pass.
+``make views`` stopped at ``flow/handoff.mk:64``
+(``build/handoff/mlse_top/mlse_top.gds``, Error 1), so the top's hand-off
+models with OCV were not written or read back in this build; the cause was
+not read.
+
+Tile, second grid attempt
+-------------------------
+
+A VDD strap on the M5 track 1.212 um from each side (79068e8, reverted in
+4755c7f), built from an empty folder in a clone beside this build, with
+``signoff --only power,ir`` (DFE and trellis) and ``--only slack,clocks``:
+DFE alone 5.61 mW, drop 0.175% (VDD) and 0.173% (VSS); steady trellis
+29.89 mW, 0.234% and 0.211%; setup +23.8 ps at SS, hold +14.1 ps at SS and
++3.4 ps at FF; port skew 35.3 / 31.8 / 29.6 ps. Not run on it: DRC, LVS,
+the handover mode, the whole signoff, and a top on its views.
+
+Not checked
+-----------
+
+The top's hand-off models (``make views`` stopped), the tile's grid
+attempt at the top, and ``make power-modes`` as one target (its parts ran
+by hand with the same commands).

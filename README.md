@@ -51,11 +51,17 @@ signed off again and the top is being rebuilt
   (+0.00 ps on every setup, hold and insertion arc at SS and FF, at most
   1.32 ps on clock-to-output), and models written by the release's script
   fail it by up to 26.5 ps.
-- **Top: rebuild not finished.** Its flow at d14a1b2 reads the tile's views
-  with OCV and keeps 45 ps (was 60 ps) of setup on paths into a tile. The
-  top's figures below are the release's, on the handover activity and the
-  tile's views without OCV. Its power and drop at steady trellis operation
-  are not measured.
+- **Top: `SIGNOFF OPEN` at 992ddda** (28 passed; open: the drop item, a
+  `tool:` row), rebuilt on the tile's views with OCV and 45 ps kept into a
+  tile: setup +5.0 ps at SS, hold +1.8 ps at FF, port skew 34.1 ps at FF,
+  512.2 mW at steady trellis operation. Tool drop 6.83% / 5.67%; the
+  stand-in `make ir-check` passes in every mode (trellis 1.059% / 0.794%).
+  Flat timing, scan, reset and the netlist bench pass. `make views`
+  stopped at the top's hand-off GDS, so the top's models with OCV were not
+  written in this build: open.
+- **Tile grid mend for the DFE alone** (VDD edge straps, 79068e8,
+  reverted in 4755c7f): 0.175% on the tile, timing met; not carried into
+  the top, which needs a new build on it.
 
 ## Release 1.0
 
