@@ -18,9 +18,9 @@ source $::env(MAKE_TRACKS)
 
 # pins
 # Signal pins on M5 keep clear of the supply straps that pdn.tcl centres at
-# 2.700 um and 5.388 um in every 5.376 um, and of the VSS edge straps at
-# 0.684 um and 36.876 um.
-set strap_centres {0.684 36.876}
+# 2.700 um and 5.388 um in every 5.376 um, of the VSS edge straps at
+# 0.684 um and 36.876 um, and of the VDD edge straps at 1.212 um and 36.300 um.
+set strap_centres {0.684 1.212 36.300 36.876}
 foreach start {2.700 5.388} {
   for {set x $start} {$x < $width} {set x [expr {$x + 5.376}]} {
     lappend strap_centres $x

@@ -29,6 +29,14 @@ add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 2.472 -pitch 5.376 -of
 # one side only, and the second routed tile dropped 3.16 mV (0.452%) on VSS
 # at the east edge. A VSS strap near each side feeds them from both.
 add_pdn_stripe -grid tile -layer M5 -width 0.216 -pitch 36.192 -offset 0.684 -nets VSS
+
+# VDD edge straps
+# The last VDD strap was 2.6 um from each side, so the VDD rail ends were fed
+# from one side only; with the DFE alone the release tile dropped 3.23 mV
+# (0.461%) on VDD at the root buffer of a DFE clock gate 2 um east of it. A
+# VDD strap on the M5 track 1.212 um from each side, inside the VSS edge
+# strap, feeds them from both.
+add_pdn_stripe -grid tile -layer M5 -width 0.216 -pitch 35.088 -offset 1.212 -nets VDD
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 pdngen
