@@ -27,8 +27,11 @@ proc model_margins {} {
       lappend inputs $name
     }
   }
+  # The group is named: unset_clock_groups -all stops on a command that this
+  # OpenROAD lacks (unset_clock_groups_asynchronous_all).
   if {[llength $clocks] > 1} {
-    set_clock_groups -asynchronous {*}[concat {*}[lmap clock $clocks {list -group $clock}]]
+    set_clock_groups -name model_ocv_async -asynchronous \
+      {*}[concat {*}[lmap clock $clocks {list -group $clock}]]
   }
 
   set margins {}
@@ -53,7 +56,7 @@ proc model_margins {} {
     unset_input_delay -clock $clock [get_ports $inputs]
   }
   if {[llength $clocks] > 1} {
-    unset_clock_groups -asynchronous -all
+    unset_clock_groups -asynchronous -name model_ocv_async
   }
   return $margins
 }
