@@ -111,7 +111,8 @@ clock arrival at the block's port registers, through ``at_mean_arrival`` of
 built that is the ideal clock edge. Once the flow marks the tree as built,
 it is the register whose arrival is nearest the mean at every corner, given
 as ``-reference_pin``. The routed SDC files have that choice made, and need
-no other file:
+no other file. In the views of the final top of 992ddda and its tile (the
+release's layout), and of the tile of c2d1c5a (with the VDD edge straps):
 
 .. list-table::
    :header-rows: 1
@@ -124,14 +125,14 @@ no other file:
      - FF (ps)
    * - top
      - core_clk
-     - ``previous_data[671]$_DFF_P_/CLK``, both modes
-     - 757.5
-     - 507.5
+     - ``input_data[542]$_DFF_P_/CLK``, both modes
+     - 734.1
+     - 490.5
    * - top
      - pclk
-     - ``u_apb_slave.prdata[22]$_DFFE_PP_/CLK``, both modes
-     - 163.1
-     - 98.1
+     - ``u_apb_slave.prdata[4]$_SDFFCE_PP0P_/CLK``, both modes
+     - 157.7
+     - 93.9
    * - tile
      - core_clk
      - ``u_trellis.g_delay[3].sym_q[22]$_DFF_P_/CLK``, func
@@ -142,6 +143,16 @@ no other file:
      - ``ref_level_q[121]$_DFF_P_/CLK``, shift
      - 282.6
      - 170.5
+   * - tile, c2d1c5a
+     - core_clk
+     - ``u_trellis.g_step[9].u_acs.g_state[3].g_survivor.surv_q[8]$_DFF_P_/CLK``, func
+     - 320.2
+     - 194.1
+   * - tile, c2d1c5a
+     - core_clk
+     - ``ref_q[93]$_DFFE_PP_/CLK``, shift
+     - 308.6
+     - 186.7
 
 Both routed SDC files of the top were read with OpenSTA on the netlist and
 SPEF of the final top of 144d143, with the tile's models of the same
@@ -159,27 +170,32 @@ shift   FF      +439.6 / +439.6      +2.3 / +2.3
 ======  ======  ===================  ===================
 
 The one difference is functional setup at FF, on the path from
-``sym_valid`` to ``input_valid``. The routed SDC counts that budget from
-``previous_data[671]$_DFF_P_/CLK`` at every corner, while ``signoff``
+``sym_valid`` to ``input_valid``. The routed SDC of that top counted that
+budget from ``previous_data[671]$_DFF_P_/CLK`` (757.5 ps at SS, 507.5 ps at
+FF) at every corner, while ``signoff``
 chooses the reference register in each corner's own session. At FF it took
 ``u_monitor.symbol_line[311]$_DFF_P_/CLK``, whose latest clock arrives
 0.9 ps later. At SS it took ``u_broadcast_east.ref_level[65]$_DFF_P_/CLK``,
 but no worst path at SS starts or ends at a port.
 
-The views are those of the tile of commit d5cf3b8, signed off, and the
-final top built on it by the scripts of commit 144d143, not signed off. Both
-databases were rebuilt by ``make``. The final folders of both levels and the
-tile's views were copied, and ``make views`` wrote the views from the copies
-and read them back (60 of 60 items pass)::
+The views that these notes quote are those of the last build that ran to
+the end: the tile of d14a1b2 (the release's layout, signed off) and the
+final top of 992ddda built on it (not signed off), both by ``make -j2 -k
+signoff``. The final folders of both levels and the tile's views were kept
+apart, and ``make views`` at c2d1c5a wrote the views from them, with the
+block's OCV, and read them back (60 of 60 items pass)::
 
-   make views HANDOFF_TOP_FINAL=build/views144/top_final \
-              HANDOFF_TILE_FINAL=build/views144/tile_final \
-              HANDOFF_TILE_VIEWS=build/views144/tile_views \
-              HANDOFF_OUT=build/handoff144
+   make views HANDOFF_TOP_FINAL=<saved>/mlse_top/final \
+              HANDOFF_TILE_FINAL=<saved>/mlse_tile/final \
+              HANDOFF_TILE_VIEWS=<saved>/mlse_tile/views \
+              HANDOFF_OUT=<out>
 
 The tables of insertion delays and of the model's arcs at the ports are read
 from these views by ``flow/common/view_ranges.py``. Other figures name their
-run.
+run. The tile of the present scripts (90c1fe8 on, with VDD edge straps) has
+the same signal pins and one more VDD strap at each side; its clock
+reaches its port registers 15.4 ps later at SS (mean 320.2 against
+304.8 ps), so a top built on it has views of its own.
 
 Outline and pins
 ----------------
@@ -279,36 +295,39 @@ supply grid. The static drop at sign-off is measured with these sources.
 The block's 2% static drop is shared out as 0.4% inside a tile and 1.6% in
 the top, measured from the bumps. The chip's own drop to the bumps is outside
 that budget. The sign-off configurations judge power and drop at steady
-trellis operation, the detector after every core reset and on any channel whose count stays above
-``THRESH_LO``, with a valid window in every cycle. By detector mode, at TT
-(0.7 V) and 903.5 ps:
+trellis operation, the detector after every core reset and on any channel
+whose count stays above ``THRESH_LO``, with a valid window in every cycle.
+``signoff/NAME.handover.toml`` and ``NAME.dfe.toml`` give the other modes
+(``make power-modes``). By detector mode, at TT (0.7 V) and 903.5 ps:
 
-==========================  ==================  =====================  ==================
-Mode                        Tile                Tile drop, VDD / VSS   Block, 16 tiles
-==========================  ==================  =====================  ==================
-Steady trellis operation    29.72 mW            0.224% / 0.220%        about 512 mW
-Handover workload           18.56 mW            0.261% / 0.208%        333.5 mW
-DFE alone                   5.50 mW             0.461% / 0.194%        about 125 mW
-==========================  ==================  =====================  ==================
+==========================  ========  ===================  ========  ===================  ===========
+Mode                        Tile      Tile drop,           Top's     Top drop, VDD / VSS  Block
+                                      VDD / VSS            cells     (own analysis)
+==========================  ========  ===================  ========  ===================  ===========
+Steady trellis operation    29.89 mW  0.234% / 0.211%      36.6 mW   1.059% / 0.794%      512.2 mW
+Handover workload           18.70 mW  0.180% / 0.173%      36.1 mW   1.010% / 0.609%      333.0 mW
+DFE alone                   5.61 mW   0.175% / 0.173%      36.0 mW   0.966% / 0.500%      124.0 mW
+==========================  ========  ===================  ========  ===================  ===========
 
-The tile's steady trellis figures are its ``signoff`` run at d14a1b2 on the
-release's layout, and the other modes' are ``signoff --only power,ir``
-with ``signoff/mlse_tile.handover.toml`` and ``mlse_tile.dfe.toml`` on the
-same tile (run record Both levels on the timing models with OCV, power and
-drop by detector mode). With the DFE alone the tile misses its 0.4% on
-VDD: the root buffer of a DFE clock gate's tree stands 2 um east of the
-tile's last VDD strap, where the rails are fed from one side only, and
-draws its largest current in that mode (`Open items`_). The tile's other
-worst nodes are clock buffers too, whose current does not follow the
-tile's total power. The top was not rebuilt for these figures. Its own
-cells draw 36.8 mW on the handover workload (the release's top, 0063716),
-and with each tile's current drawn along its straps the top drops 1.00% on
-VDD and 0.66% on VSS there (``flow/mlse_top/ir_check.tcl`` through ``make
-ir-check``, run records Top static drop with the tiles' current along
-their straps and Release 1.0). The block's power in the other modes adds
-sixteen tiles to those 36.8 mW, and is an estimate. The top's drop at
-steady trellis operation has not been measured. The sign-off tool's own
-figure for the top's drop is still open (`Open items`_).
+The tile's figures are its ``signoff`` run at c2d1c5a (steady trellis
+operation) and ``signoff --only power,ir`` with the other two
+configurations on the same tile, which has a VDD strap on M5 1.212 um
+from each side. Without those straps the tile dropped 0.461% on VDD with
+the DFE alone, at the root buffer of a DFE clock gate's tree 2 um east of
+the last VDD strap, where the rails were fed from one side only. The
+tile's worst nodes are clock buffers, whose current does not follow the
+tile's total power.
+
+The top's columns are those of the last top that ran to the end, 992ddda,
+on the tile without the edge straps (29.72, 18.56 and 5.50 mW in the three
+modes; run record Both levels on the timing models with OCV, power and
+drop by detector mode). Its own cells' power is the top's ``signoff`` run
+of each mode; the block's is that run's total at steady trellis operation
+and the top's own cells plus sixteen tiles in the other two. The top's drop
+is the project's own analysis with each tile's current drawn along its
+straps (``flow/mlse_top/ir_check.tcl`` through ``make ir-check``, ideal
+bumps). The sign-off tool's own figure for the top's drop is still open
+(`Open items`_).
 
 Clocks
 ------
@@ -317,23 +336,23 @@ Clocks
 north-east corner, where the core clock's trunk along the north strip starts.
 They are asynchronous in functional mode and come from one 100 MHz source in
 shift mode. ``pclk`` may stop between transfers while neither reset is low.
-The insertion delay from the pin to the registers, with the
-tiles' own trees and without derate, is the clock tree path of each model:
+The insertion delay from the pin to the registers, with the tiles' own
+trees and the block's derates (early for the smallest, late for the
+largest), is the clock tree path of each model (final top of 992ddda):
 
 ==========  ======  ====================  ====================
 Clock       Edge    SS (ps)               FF (ps)
 ==========  ======  ====================  ====================
-core_clk    rise    703.2 to 812.1        466.8 to 550.8
-core_clk    fall    746.6 to 846.5        493.6 to 604.1
-pclk        rise    118.4 to 153.2        78.8 to 105.2
-pclk        fall    124.8 to 160.1        82.7 to 113.0
+core_clk    rise    641.3 to 823.6        440.9 to 551.2
+core_clk    fall    686.3 to 856.5        467.4 to 604.7
+pclk        rise    106.5 to 152.4        72.0 to 103.6
+pclk        fall    112.5 to 159.2        74.9 to 111.0
 ==========  ======  ====================  ====================
 
 The project's own clock report of the same top, with the 5% derates, puts
-the latest rising edge at SS at 771.6 to 841.0 ps at the top's registers
-and 828.9 to 851.4 ps at the tiles' registers, and the earliest at FF at
-460.0 to 514.6 ps and 455.5 to 461.1 ps (``flow/common/clock_report.tcl``,
-final top of 144d143).
+the latest rising edge at SS at 739.9 to 812.6 ps at the top's registers
+and 812.3 to 837.3 ps at the tiles' registers, and the earliest at FF at
+448.5 to 492.8 ps and 445.8 to 454.5 ps (``flow/common/clock_report.tcl``).
 
 The chip's clock tree must treat ``core_clk`` and ``pclk`` of each block as
 sinks with these insertion delays, so that the block's port registers see
@@ -341,7 +360,8 @@ the edge together with the neighbours' registers. The port budgets below
 assume it. Time the block with propagated clocks: with an ideal clock,
 OpenSTA takes the clock tree path back out of the model's arcs, the largest
 from a launch and the smallest from a capture, and the result is off by up
-to the spread, 109 ps on the rising and 100 ps on the falling edge at SS.
+to the spread, 182.3 ps on the rising and 170.2 ps on the falling edge at
+SS.
 
 Timing at the ports
 -------------------
@@ -369,35 +389,36 @@ mode at 1.
 The models give the same paths against the clock at the block's pin, with
 the block's own tree inside (the checks and clock-to-output of the model,
 ranges over each group and both edges, clock-to-output at 4 fF, as
-``flow/common/view_ranges.py`` reads them from the views of 144d143):
+``flow/common/view_ranges.py`` reads them from the views of the final top
+of 992ddda; the checks carry the block's OCV):
 
 =================================  ===========================  ===========================
 Ports                              SS (ps)                      FF (ps)
 =================================  ===========================  ===========================
-``sym_data``, ``sym_valid``        setup -565.7 to -358.1,      setup -398.1 to -277.9,
-                                   hold 403.9 to 603.3          hold 310.3 to 425.2
-``txb_in``                         setup -579.3 to -506.4,      setup -390.6 to -369.9,
-                                   hold 555.2 to 618.1          hold 393.6 to 418.5
-APB inputs (``pclk``)              setup 92.0 to 612.1,         setup 12.6 to 302.3,
-                                   hold -226.9 to 62.3          hold -105.5 to 57.0
-``dec_data``, ``dec_valid``        835.9 to 914.4               550.8 to 585.8
-``txb_out``                        860.4 to 891.1               549.1 to 566.3
-APB outputs (``pclk``)             251.2 to 381.0               150.0 to 215.2
+``sym_data``, ``sym_valid``        setup -506.2 to -269.4,      setup -358.9 to -223.4,
+                                   hold 418.8 to 634.4          hold 327.8 to 441.6
+``txb_in``                         setup -520.0 to -446.9,      setup -353.7 to -332.4,
+                                   hold 593.2 to 648.1          hold 414.1 to 437.9
+APB inputs (``pclk``)              setup 130.2 to 652.5,        setup 34.4 to 325.3,
+                                   hold -202.5 to 67.5          hold -92.3 to 59.9
+``dec_data``, ``dec_valid``        810.2 to 895.6               535.8 to 575.1
+``txb_out``                        836.2 to 864.8               536.3 to 552.6
+APB outputs (``pclk``)             246.3 to 398.5               145.2 to 223.1
 =================================  ===========================  ===========================
 
 Three things about the models are easy to miss:
 
 * A model has one clock-to-output table, from the latest path. The earliest
-  path to an output is up to 32.1 ps earlier at SS and 21.1 ps at FF
-  (``scan_out[0]``), and on the APB outputs 20.5 ps at SS and 12.6 ps at
+  path to an output is up to 30.5 ps earlier at SS and 19.7 ps at FF
+  (``scan_out[0]``), and on the APB outputs 19.0 ps at SS and 11.9 ps at
   FF (``pslverr``), as the read-back check of the views measures it on the
-  final top of 144d143. A hold check at the receiving neighbour on the
+  final top of 992ddda, both sides with the derates. A hold check at the receiving neighbour on the
   model is optimistic by that much, so the FEC decoder's and the APB
   master's hold must keep 25 ps of margin at FF, or be signed off flat with
   the netlist and SPEF.
 * The models are written without case analysis, so the arcs of a port are the
-  worse of its functional and its scan paths. ``scan_en`` needs 3.4 ns of
-  setup at SS, which only shift mode asks for. Set ``scan_en`` and
+  worse of its functional and its scan paths. ``scan_en`` needs 3.79 ns of
+  setup at SS with the block's OCV, which only shift mode asks for. Set ``scan_en`` and
   ``test_mode`` to 0 in the chip's functional analysis, as the block's own
   SDC does.
 * Paths from ``test_mode`` to ``pready`` and ``pslverr`` are combinational
@@ -568,17 +589,16 @@ Hand-off views.
 Open items
 ----------
 
-These are the items of release 1.0, commit 0063716, built by ``make -j2 -k
-signoff`` from a clean checkout (run record Release 1.0). The tile, whose
-layout is that of d5cf3b8, ends ``SIGNOFF PASS`` in that run: setup
-+19.8 ps at SS, hold +14.3 ps at SS and +3.5 ps at FF, port-register skew
-35.8 ps, clock-pin slew 36.5 ps at TT, static drop 0.261% and 18.55 mW.
-At the release bars it fails on one item, the control-logic mutants that
-its own bench catches (11 of 20, against 14), which says nothing of the
-layout. The final top meets setup at every corner in both modes (+4.6 ps at
-SS), hold at every corner (+11.4 ps at SS, +2.5 ps at FF), port-register
-skew (37.5 ps at FF) and the clock-pin slew (38.5 ps at TT), the electrical
-limits (worst slew 287.3 ps at SS), DRC (0 violations), LVS and routing,
+The tile of the present scripts (c2d1c5a, with the VDD edge straps) ends
+``SIGNOFF PASS`` in ``make signoff``: setup +23.8 ps at SS, hold +14.1 ps
+at SS and +3.4 ps at FF, port-register skew 35.3 ps, clock-pin slew
+37.2 ps at TT, static drop 0.234% at 29.89 mW, and under 0.4% in every
+detector mode. A top on that tile had not run to the end when these notes
+were written. The last top that did, 992ddda on the tile without the edge
+straps, meets setup at every corner in both modes (+5.0 ps at SS), hold
+at every corner (+7.5 ps at SS, +1.8 ps at FF), port-register skew
+(38.0 ps at SS) and the clock-pin slew (46.7 ps at TT), the electrical
+limits (worst slew 293.2 ps at SS), DRC (0 violations), LVS and routing,
 and flat timing with all sixteen tiles passes, the slew inside the tiles
 included. It is not signed off on these items:
 
@@ -590,41 +610,35 @@ included. It is not signed off on these items:
      - Figure
      - What it means for integration
    * - Static drop, top
-     - 4.27% (VDD) and 3.55% (VSS) at the tiles' nodes against 1.6%
+     - 6.83% (VDD) and 5.67% (VSS) at the tiles' nodes against 1.6%, at
+       steady trellis operation
      - The sign-off tool puts each tile's current at its centre line. The
-       project's own analysis with the current along the straps reads 1.00%
-       and 0.66% on the final top of the release (TT power, ideal bumps),
-       which the open item lists as the stand-in. With the tile's 0.261% the
-       block stays inside its 2%.
-   * - Static drop, tile, DFE alone
-     - 0.461% on VDD against 0.4%, at 5.50 mW (d14a1b2, the release's layout)
-     - The root buffer of the first DFE clock gate's tree (x = 36.99 um)
-       stands 2 um east of the tile's last VDD strap, and the rails east of
-       that strap are fed from one side only. A VDD strap at the tile's east
-       edge, as VSS has, would mend it, with one more supply pin on each
-       tile; it has not been made. The block then draws about 125 mW, and
-       the top's drop in this mode has not been measured; by proportion to
-       the handover workload's 1.00% it would be about 0.4%, an estimate.
+       project's own analysis with the current along the straps reads
+       1.059% and 0.794% on that top (TT power, ideal bumps), and at most
+       1.010% in the other modes (Supply), which the open item lists as the
+       stand-in. With the tile's 0.234% the block stays inside its 2%.
+   * - Top on the tile with edge straps
+     - not run to the end
+     - The tile's clock reaches its port registers 15.4 ps later at SS, so
+       the top's paths out of the tiles lose that much of setup margin and
+       those into them gain it. The top's figures, views and sign-off on
+       this tile are open.
    * - Release bars
-     - tile: mutants; top: the drop item and the tile's release
+     - release 1.0 (0063716): tile: control-logic mutants by its own bench
+       (11 of 20, against 14); top: the drop item and the tile's release
      - Nothing may be open at a release. The tile's item is a test to
-       write; the layouts are those described here.
+       write, which says nothing of the layout.
 
-The six input buffers of tiles 0 and 15 over the slew limit in flat timing
-of the fifth-pass top of b68ee2c (worst 386 ps at SS), and the one of tile 1
-on the top of 5d58536 (322.9 ps), pass on this top.
-
-``make views`` ran inside the release's ``make signoff`` on its final
-files, and every item of the check passed (60 of 60). The tables of this
-document that name the top of 144d143 were read from that earlier top's
-views and have not been read again from the release's. The chip-level items
-above (clock balancing to the insertion delays, hold margin on the model's
-outputs, the lanes' pitch) have not been tried at chip level.
+``make views`` on the final files of the 992ddda build passes every item
+of the check (60 of 60), with the block's OCV in the models. The chip-level
+items above (clock balancing to the insertion delays, hold margin on the
+model's outputs, the lanes' pitch) have not been tried at chip level.
 
 The tile's routed shift SDC counts its port budgets from
-``ref_level_q[121]$_DFF_P_/CLK``, which the clock reaches 22 ps before the
-functional reference (282.6 against 304.8 ps at SS). Read with that SDC on
-the tile's netlist and SPEF, shift-mode hold at SS is +0.01 ps at
-``win_data_q[44]/D``, where the tile's ``signoff`` run, which chooses its
-own reference register, reads +14.3 ps. It meets, but with no margin; on
-the tile of fc9d55b the two references were 1.8 ps apart.
+``ref_q[93]$_DFFE_PP_/CLK``, which the clock reaches 11.6 ps before the
+functional reference (308.6 against 320.2 ps at SS, tile of c2d1c5a). Read
+with that SDC on the tile's netlist and SPEF in OpenSTA, shift-mode hold
+at SS is +6.6 ps at ``win_data_q[43]/D``, where the tile's ``signoff``
+run, which chooses its own reference register, reads +14.1 ps. It meets,
+with less margin than the sign-off run shows; on the release's tile the
+two references were 22 ps apart and the margin +0.01 ps.

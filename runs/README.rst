@@ -448,3 +448,25 @@ built. Commit is the commit whose files made the figures.
      - 0 router violations, deck pass
      - 5,536.2
      - :doc:`2026-12-28-rebuild-on-ocv-views`
+   * - Top on the tile of the release's layout, with the tile's views with OCV and 45 ps kept into a tile; steady trellis power (recorded)
+     - b6b45fc, final stage 992ddda
+     - top
+     - ``signoff`` OPEN (28 passed; open: ir, a ``tool:`` row, 6.83% / 5.67%): 512.2 mW; stand-in drop 1.059% / 0.794% PASS; hand-off models with OCV written at c2d1c5a, read-back 60 of 60 PASS
+     - +5.0
+     - 0.0
+     - +7.5 (SS), +1.8 (FF)
+     - 0
+     - 0, LVS clean
+     - 4,131.5 (own cells)
+     - :doc:`2026-12-28-rebuild-on-ocv-views`, :doc:`2026-12-28-edge-straps-and-top-models`
+   * - Tile with a VDD edge strap at each side (recorded), and its power and drop by detector mode
+     - c2d1c5a (tile scripts of 90c1fe8)
+     - tile
+     - ``signoff`` PASS (27 passed): 29.89 mW, drop 0.234% (VDD), 0.211% (VSS); handover workload 18.70 mW, 0.180%, 0.173%; DFE alone 5.61 mW, 0.175%, 0.173%
+     - +23.8
+     - 0.0
+     - +14.1 (SS), +3.4 (FF)
+     - 0
+     - 0 router violations, deck pass
+     - 5,551.1
+     - :doc:`2026-12-28-edge-straps-and-top-models`

@@ -12,18 +12,18 @@ mlse_tile,bench_symbols_per_cycle,96
 mlse_tile,bench_trellis_cycles,6109
 mlse_tile,bench_trellis_from_ns,469
 mlse_tile,bench_trellis_to_ns,5889
-mlse_tile,cell_area_um2,5536.24
+mlse_tile,cell_area_um2,5551.09
 mlse_tile,core_area_um2,9701.18
 mlse_tile,die_area_um2,9741.77
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,2
-mlse_tile,hold_slack_ns,0.003463
+mlse_tile,hold_slack_ns,0.003359
 mlse_tile,period_ns,0.9035
-mlse_tile,power_mw,29.7246
-mlse_tile,setup_slack_ns,0.019756
+mlse_tile,power_mw,29.8902
+mlse_tile,setup_slack_ns,0.02381
 mlse_tile,synth_cells,40945
 mlse_tile,timed_endpoints,17666
-mlse_tile,wire_length_um,289121
+mlse_tile,wire_length_um,291863
 mlse_top,bench_cycles,6668
 mlse_top,bench_dfe_from_ns,5909
 mlse_top,bench_dfe_to_ns,7032

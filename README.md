@@ -9,9 +9,9 @@ tap by sign-sign LMS, picks the detector with a hitless handover, and carries
 a 392-bit transmit pass-through. It is hardened on ASAP7 in two levels,
 `mlse_tile` (placed 16 times) and `mlse_top`.
 
-![Routed top, M6 and M7 (release run of commit 0063716)](runs/mlse_top_routed.png)
+![Routed top, M6 and M7 (build of 992ddda, on the tile without edge straps)](runs/mlse_top_routed.png)
 
-![Routed tile (release run of commit 0063716, the layout of d5cf3b8)](runs/mlse_tile_routed.png)
+![Routed tile with the VDD edge straps (build of c2d1c5a, the tile scripts of 90c1fe8)](runs/mlse_tile_routed.png)
 
 ## Status
 
@@ -20,9 +20,11 @@ with one change allowed after the freeze: `dec_valid` takes the west reset
 branch (39d72ba, from a setup miss of the second routed top).
 
 **The design is not signed off.** Release 1.0 (commit 0063716, below) is
-the last build of both levels that ran to the end. At d14a1b2 the tile is
-signed off again and the top is being rebuilt
-([run record](runs/2026-12-28-rebuild-on-ocv-views.rst)):
+the last release. The present scripts give the tile VDD edge straps
+(90c1fe8); the tile is signed off on them, and the top is being rebuilt on
+that tile ([run record](runs/2026-12-28-edge-straps-and-top-models.rst)).
+The last top that ran to the end is that of 992ddda, on the tile without
+the straps ([run record](runs/2026-12-28-rebuild-on-ocv-views.rst)).
 
 - **Power and drop are judged at steady trellis operation.** The trellis is
   the detector after every core reset and on any channel whose count stays
@@ -30,38 +32,34 @@ signed off again and the top is being rebuilt
   a valid window in every cycle), and `[power]` of both levels reads it.
   `signoff/NAME.handover.toml` and `NAME.dfe.toml` give power and drop in
   the other modes (`make power-modes`).
-- **Tile: `SIGNOFF PASS` at d14a1b2** (`make signoff`'s run, figures in
-  `runs/signoff.csv`), on the release's layout: 29.72 mW at steady trellis
-  operation, drop 0.224% (VDD) and 0.220% (VSS) against 0.4%, setup
-  +19.8 ps and hold +14.3 ps at SS, hold +3.5 ps at FF. A denser grid, tried
-  first on an estimate of 0.41%, missed setup by 77.5 ps on the scan
-  enable's reroute and was reverted (its scripts are at 78ff4df, [run
-  record](runs/2026-12-27-trellis-power-and-model-ocv.rst)).
-- **Tile, DFE alone: the drop misses.** 0.461% on VDD against 0.4%, at
-  5.50 mW, at the root buffer of a DFE clock gate 2 um east of the tile's
-  last VDD strap, where the rails are fed from one side only. The sign-off
-  run reads the trellis activity, in which that buffer is off, and does not
-  see it. The mend, a VDD strap at the east edge, adds a supply pin and
-  needs new routes of both levels; it was not made.
-- **Timing models carry the block's 5% OCV** on every check arc, in the
-  tile's views that the top reads and in both levels' hand-off models, and
-  the hand-off models' clock tree paths carry it too. The read-back holds
-  each model, timed with a chip's derates, to the netlist timed with the
-  block's. The tile's hand-off models of the release's layout pass it
-  (+0.00 ps on every setup, hold and insertion arc at SS and FF, at most
-  1.32 ps on clock-to-output), and models written by the release's script
-  fail it by up to 26.5 ps.
-- **Top: `SIGNOFF OPEN` at 992ddda** (28 passed; open: the drop item, a
-  `tool:` row), rebuilt on the tile's views with OCV and 45 ps kept into a
-  tile: setup +5.0 ps at SS, hold +1.8 ps at FF, port skew 34.1 ps at FF,
-  512.2 mW at steady trellis operation. Tool drop 6.83% / 5.67%; the
-  stand-in `make ir-check` passes in every mode (trellis 1.059% / 0.794%).
-  Flat timing, scan, reset and the netlist bench pass. `make views`
-  stopped at the top's hand-off GDS, so the top's models with OCV were not
-  written in this build: open.
-- **Tile grid mend for the DFE alone** (VDD edge straps, 79068e8,
-  reverted in 4755c7f): 0.175% on the tile, timing met; not carried into
-  the top, which needs a new build on it.
+- **Tile: `SIGNOFF PASS` at c2d1c5a** (`make signoff`'s run, figures in
+  `runs/signoff.csv`), with a VDD strap on M5 1.212 um from each side:
+  29.89 mW at steady trellis operation, drop 0.234% (VDD) and 0.211% (VSS)
+  against 0.4%, setup +23.8 ps and hold +14.1 ps at SS, hold +3.4 ps at
+  FF. The drop stays under 0.4% in every detector mode: 0.180% / 0.173%
+  on the handover workload (18.70 mW), and 0.175% / 0.173% with the DFE
+  alone (5.61 mW), which missed (0.461% on VDD) on the tile without the
+  straps, where the east ends of the VDD rails were fed from one side
+  only. The first grid attempt (78ff4df, denser straps)
+  missed setup by 77.5 ps and was reverted; its scripts run at that commit.
+- **Timing models carry the block's 5% OCV** on every check arc and on the
+  clock tree paths, at both levels; the delay arcs take the chip's own
+  derate. The read-back (`make views`) holds each model, timed with a
+  chip's derates, to the netlist timed with the block's. On the final files
+  of the 992ddda build, both levels' views pass it (60 of 60), and the
+  top's models written by the release's script fail it by up to 247.8 ps
+  of setup (`scan_en`) and 51.6 ps of hold (`scan_in`); at `sym_data` the
+  share is 42.9 to 52.6 ps at SS. The top's models in that build had
+  stopped on a command that this OpenROAD lacks (mended in c2d1c5a).
+- **Top of 992ddda: `SIGNOFF OPEN`** (28 passed; open: the drop item, a
+  `tool:` row), on the tile without edge straps: setup +5.0 ps at SS, hold
+  +1.8 ps at FF, port skew 34.1 ps at FF, 512.2 mW at steady trellis
+  operation. Tool drop 6.83% / 5.67%; the stand-in `make ir-check` passes
+  in every mode (trellis 1.059% / 0.794%). Flat timing, scan, reset and the
+  netlist bench pass.
+- **Top on the tile with edge straps: open.** Its build (`make -j2 -k
+  signoff` at c2d1c5a) had not ended when this was written; until it does,
+  the top's figures below are those of 992ddda's build.
 
 ## Release 1.0
 
@@ -94,26 +92,26 @@ Open items). `tb/pending` has no rows.
 | Latency, MLSE and DFE | at most 19 + LOOKAHEAD = 23, equal in both modes | 21 and 21 | same |
 | Handovers in one run of at most 50,000 cycles | 10 each way, bit-exact | 10 and 10 in 48,000 cycles | same |
 | Look-ahead depth | 4 to 8 | 4 | [depth sweep](runs/2026-12-23-depth-sweep.rst), be6bde4 |
-| Tile cells | about 42,000 (specification, Size) | 42,117 routed | release run, 0063716 |
-| Tile setup / hold, routed, extracted | 0 ps or better | +19.8 ps (SS), +109.6 (TT), +144.6 (FF) / +14.3 ps (SS), +8.4 (TT), +3.5 (FF), TNS 0 | tile's `signoff` PASS, d14a1b2 (the release's layout; the same in the release run, 0063716) |
-| Top setup / hold, routed, extracted | 0 ps or better | func +4.6 ps (SS), +167.4 (TT), +219.6 (FF), shift +96.2 ps (SS) / +11.4 ps (SS), +10.2 (TT), +2.5 (FF), both modes, TNS 0 | top's `signoff`, release run, 0063716 |
+| Tile cells | about 42,000 (specification, Size) | 42,304 routed | tile's `signoff` PASS, c2d1c5a |
+| Tile setup / hold, routed, extracted | 0 ps or better | +23.8 ps (SS), +105.8 (TT), +143.1 (FF) / +14.1 ps (SS), +9.0 (TT), +3.4 (FF), TNS 0 | tile's `signoff` PASS, c2d1c5a |
+| Top setup / hold, routed, extracted | 0 ps or better | func +5.0 ps (SS), +160.9 (TT), +220.0 (FF), shift +112.4 ps (SS) / +7.5 ps (SS), +5.2 (TT), +1.8 (FF), both modes, TNS 0 | top's `signoff`, build of 992ddda (on the tile without edge straps) |
 | Outline | about 2.5:1, long side east-west | 717.984 x 288.36 um, 2.49:1 | check_final, release run, 0063716 |
 | Channels between tiles | at most 12 um | 6.48 um | check_final, release run, 0063716 |
-| Tile utilization | 58% | 57.8% routed | check_final, release run, 0063716 |
+| Tile utilization | 58% | 57.9% routed | tile's `signoff` PASS, c2d1c5a |
 | SLVT share | at most 35% per level | tile 25.2%, top 9.4% of cells, routed | check_final, release run, 0063716 |
-| Tile static IR drop, steady trellis operation | at most 0.4% | 0.224% (VDD), 0.220% (VSS) at 29.72 mW | tile's `signoff` PASS, d14a1b2 ([record](runs/2026-12-28-rebuild-on-ocv-views.rst)) |
-| Tile static IR drop, handover workload | at most 0.4% | 0.261% (VDD), 0.208% (VSS) at 18.56 mW | `signoff/mlse_tile.handover.toml --only power,ir`, d14a1b2 |
-| Tile static IR drop, DFE alone | at most 0.4% | **0.461% (VDD), miss**; 0.194% (VSS), at 5.50 mW | `signoff/mlse_tile.dfe.toml --only power,ir`, d14a1b2 |
-| Block power by mode | - | steady trellis about 512 mW, handover workload 333.5 mW, DFE alone about 125 mW (the top's own 36.8 mW from the workload; the trellis and DFE figures are estimates) | top's `signoff`, release run, 0063716, and the tile's figures above |
-| Tile DRC, LVS | clean | clean | same |
-| Tile clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | port skew 35.8 / 28.9 / 25.0 ps (SS/TT/FF), slew 36.5 ps | same |
+| Tile static IR drop, steady trellis operation | at most 0.4% | 0.234% (VDD), 0.211% (VSS) at 29.89 mW | tile's `signoff` PASS, c2d1c5a ([record](runs/2026-12-28-edge-straps-and-top-models.rst)) |
+| Tile static IR drop, handover workload | at most 0.4% | 0.180% (VDD), 0.173% (VSS) at 18.70 mW | `signoff/mlse_tile.handover.toml --only power,ir`, c2d1c5a |
+| Tile static IR drop, DFE alone | at most 0.4% | 0.175% (VDD), 0.173% (VSS) at 5.61 mW (0.461% on VDD without the edge straps, d14a1b2) | `signoff/mlse_tile.dfe.toml --only power,ir`, c2d1c5a |
+| Block power by mode | - | steady trellis operation 512.2 mW (the top's `signoff`), handover workload 333.0 mW, DFE alone 124.0 mW (the top's own 36.1 and 36.0 mW and sixteen times the tile's run of the mode) | build of 992ddda, on the tile without edge straps |
+| Tile DRC, LVS | clean | clean | tile's `signoff` PASS, c2d1c5a |
+| Tile clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | port skew 35.3 / 31.8 / 29.6 ps (SS/TT/FF), slew 37.2 ps | same |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | top's `signoff`, release run, 0063716 |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the tile's bench (d14a1b2 and the release run); 29 of 30, 11 of 20 by its own bench alone (the release bar) | tile's `signoff`, d14a1b2; `--release`, release run, 0063716 |
 | Coverage | 90% lines and branches | 100% and 100% (tile), 99.7% and 99.2% (top) | `signoff`, release run, 0063716 |
-| Top static IR drop, handover workload | at most 1.6% | tool item (4.27% VDD, 3.55% VSS); own analysis 1.00% VDD, 0.66% VSS; steady trellis operation not measured | top's `signoff` and `make ir-check`, release run, 0063716 |
-| Top DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations; power 333.5 mW | top's `signoff`, release run, 0063716 |
-| Top clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 775 ps (SS mean), port skew 28.3 / 32.8 / 37.5 ps (SS/TT/FF), slew 38.5 ps | same |
-| Top slew | at most 320 ps | 287.3 ps worst at SS; flat timing: no pin over, the tiles' insides included | same, and flat timing |
+| Top static IR drop, by mode | at most 1.6% | own analysis (`make ir-check`): steady trellis 1.059% (VDD), 0.794% (VSS); handover workload 1.010%, 0.609%; DFE alone 0.966%, 0.500%; the tool item reads 6.83% and 5.67% at steady trellis operation (a `tool:` row) | build of 992ddda, on the tile without edge straps |
+| Top DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | top's `signoff`, build of 992ddda |
+| Top clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 734.1 ps (SS mean), port skew 38.0 / 24.8 / 34.1 ps (SS/TT/FF), slew 46.7 ps | same |
+| Top slew | at most 320 ps | 293.2 ps worst at SS; flat timing: no pin over, the tiles' insides included | same, and flat timing |
 
 What is open is listed in `signoff/pending` and `tb/pending` where the
 `signoff` command runs, and in [runs/](runs/README.rst), which also holds
