@@ -161,7 +161,11 @@ global_route -start_incremental
 # repair that stood 110 um away, mid-height in a channel, over 164 um of M3:
 # 227 ps at SS, against the 60 ps at TT that clock pins are held to. Such a
 # driver moves to the middle of its sinks, so that the long wire lies above
-# it, on the tree's layers.
+# it, on the tree's layers. The middle is that of the sink pins themselves:
+# with the cells' origins, a driver of a tile's clock pin (at the tile's
+# north edge) went to the tile's south-west corner, 250 um away, and that
+# pin read 868 ps of edge at FF on the top built on the tile with VDD edge
+# straps, whose clock pins were the first tile pins over 50 ps here.
 set dbu [expr {double([ord::microns_to_dbu 1.0])}]
 foreach cell_name $clock_drivers {
   set cell [get_cells $cell_name]
@@ -170,7 +174,10 @@ foreach cell_name $clock_drivers {
   set sinks [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
     -filter "direction == input"]
   foreach pin $sinks {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "eco: no shape of sink pin [get_full_name $pin] of $cell_name"
+    }
     set x [expr {$x + $pin_x}]
     set y [expr {$y + $pin_y}]
   }
