@@ -159,18 +159,69 @@ Top on the tile with edge straps
 --------------------------------
 
 The top's flow in the same ``make`` started on this tile's views at
-c2d1c5a. At global route (``5_1_grt.log``) it has no overflow, WC setup
+c2d1c5a. At global route (``5_1_grt.log``) it had no overflow, WC setup
 -1.2 ps at ``u_mode_ctrl.auto_dfe`` and WC hold +15.8 ps, as the last
-build had at that stage (-14.9 ps and +10.8 ps at d14a1b2). Its later
-stages had not ended when this record was written.
+build had at that stage (-14.9 ps and +10.8 ps at d14a1b2). Stage times:
+synthesis 0.7 minutes, placement 4.9, clock tree 4.2, global route 22.9,
+detailed route 50.1, eco 45.5, balance 5.6.
+
+The balance stage then started at -368.9 ps of hold, and hold round 1
+found 1,125 register inputs under 3 ps (15 in the last build). The worst
+path, ``previous_data[110]`` into ``g_tile[2].u_tile/win_data[54]`` at FF:
+
+.. code-block:: text
+
+     1   32.0   12.8   18.6  333.0 ^ clkbuf_0_clock_tap_2_clk/Y (BUFx8_ASAP7_75t_L)
+               266.0   88.0  421.0 ^ clkbuf_1_0__f_clock_tap_2_clk/A (BUFx8_ASAP7_75t_L)
+     1   54.4   20.6   38.1  459.1 ^ clkbuf_1_0__f_clock_tap_2_clk/Y (BUFx8_ASAP7_75t_L)
+               868.2  287.5  746.6 ^ g_tile[2].u_tile/core_clk (mlse_tile)
+                                    -352.7   slack (VIOLATED)
+
+The eco stage moves each clock driver with a clock pin over 50 ps at SS
+to the middle of its sinks (``flow/mlse_top/eco.tcl``, Clock leaves),
+taken from the sink cells' origins. On this tile the tiles' clock pins
+came over 50 ps for the first time, so the sixteen buffers that drive
+them were moved too, to the tile's origin: ``clkbuf_1_0__f_clock_tap_2_clk``
+went to (95.5, 9.7) um, the tile's south-west corner, 250 um from its clock
+pin at (115.4, 268.9) um on the tile's north edge (in the last build it
+stood at (115.3, 272.2) um). The middle is now taken from the sink pins'
+own shapes (9b156a3), and the top reruns from its detailed route. The
+clock tree stage's leaf balance, which averages origins the same way,
+leaves the tiles out and needs no change.
+
+With 9b156a3 the eco stage (44.9 minutes) moved the same sixteen buffers
+next to the tiles' clock pins, and the balance stage (``reports/5_4_balance.rpt``)
+read:
+
+.. code-block:: text
+
+   before: setup -66.4 ps (TNS -213.0), hold -77.6 ps, both corners
+   after: setup 10.4 ps (TNS 0.0), hold -50.3 ps, both corners
+   after: port registers' clock SS latest mean 831.9 ps, worst 37.1 ps from it (input_data[363]$_DFF_P_/CLK); FF earliest mean 481.0 ps, worst 80.9 ps from it (input_data[455]$_DFF_P_/CLK)
+
+In the last build the same stage ended at -2.1 ps of setup and -0.6 ps of
+hold, with the port registers 37.9 ps (SS) and 59.9 ps (FF) from their
+mean. The worst hold path, ``input_data[458]`` to ``previous_data[458]/D``
+at FF, is captured through ``wire13877``, a long-wire clock buffer whose
+input wire from ``clkbuf_4_14__f_clock_tap_10_clk_regs`` carries 50.5 fF
+(182.5 ps through the buffer and its wire at FF), where the launch leaves
+through its neighbour ``wire13878``. The hold stage puts a repeater on
+such clock wires and hold buffers on what is left; its round 1 found 21
+register inputs under 3 ps (15 in the last build) and 17 clock buffer
+inputs over 150 ps. The hold stage was running, and the final stage,
+the top's ``signoff`` run, its own checks and its views had not run, when
+this record was written.
 
 Not checked
 -----------
 
-- The top on the tile with edge straps past global route: its routed,
-  balanced and final databases, its ``signoff`` run (DRC and LVS of the
-  top's stacks on the new straps among it), flat timing, scan, reset, the
-  netlist bench, its views and its power and drop by mode.
-- The tile's views with the straps against a top: the tile's hand-off
-  views were written in this build; their read-back runs in ``make views``
-  after the top.
+- The top on the tile with edge straps past its balance stage: its hold
+  and final stages, its ``signoff`` run (DRC and LVS of the top's stacks
+  on the new straps among it), flat timing, scan, reset, the netlist
+  bench, its views and its power and drop by mode.
+- The read-back of the tile's hand-off views with the straps: they were
+  written in this build, and ``make views`` reads them back after the top.
+- ``.ci/run`` on a clean clone of c2d1c5a with an empty ``HOME`` passed
+  (45.7 minutes, at low priority beside the top's routes); it was not run
+  again on the later commits, which change the top's eco stage and
+  documents only.

@@ -470,3 +470,25 @@ built. Commit is the commit whose files made the figures.
      - 0 router violations, deck pass
      - 5,551.1
      - :doc:`2026-12-28-edge-straps-and-top-models`
+   * - Top on the tile with edge straps, first eco stage (the tiles' clock drivers moved to the tiles' origins)
+     - c2d1c5a
+     - top
+     - balance stage; stopped in the hold stage
+     - +6.3 (balance)
+     - 0.0
+     - -352.7 (FF, into tile 2 through an 868 ps clock edge)
+     - 0 at global route
+     - not run
+     -
+     - :doc:`2026-12-28-edge-straps-and-top-models`
+   * - Top on the tile with edge straps, eco stage mended
+     - 9b156a3
+     - top
+     - balance stage; hold stage running at this record
+     - +10.4 (balance)
+     - 0.0
+     - -50.3 (FF, balance; the hold stage's to mend)
+     - 0 at global route
+     - not run
+     -
+     - :doc:`2026-12-28-edge-straps-and-top-models`

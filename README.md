@@ -57,9 +57,16 @@ the straps ([run record](runs/2026-12-28-rebuild-on-ocv-views.rst)).
   operation. Tool drop 6.83% / 5.67%; the stand-in `make ir-check` passes
   in every mode (trellis 1.059% / 0.794%). Flat timing, scan, reset and the
   netlist bench pass.
-- **Top on the tile with edge straps: open.** Its build (`make -j2 -k
-  signoff` at c2d1c5a) had not ended when this was written; until it does,
-  the top's figures below are those of 992ddda's build.
+- **Top on the tile with edge straps: open.** Its first build stopped
+  after the balance stage at -368.9 ps of hold: the eco stage had moved the
+  buffers that drive the tiles' clock pins to the tiles' south-west
+  corners, 250 um from the pins (the middle of a driver's sinks was taken
+  from the cells' origins; mended in 9b156a3). The top reruns from its
+  detailed route: after the balance stage setup is +10.4 ps and hold
+  -50.3 ps (the hold stage's to mend, on a long clock wire into tile 10's
+  north-strip registers), and the hold stage was running when this was
+  written. Until it is signed off, the top's
+  figures below are those of 992ddda's build.
 
 ## Release 1.0
 
