@@ -208,15 +208,22 @@ input wire from ``clkbuf_4_14__f_clock_tap_10_clk_regs`` carries 50.5 fF
 through its neighbour ``wire13878``. The hold stage puts a repeater on
 such clock wires and hold buffers on what is left; its round 1 found 21
 register inputs under 3 ps (15 in the last build) and 17 clock buffer
-inputs over 150 ps. The hold stage was running, and the final stage,
-the top's ``signoff`` run, its own checks and its views had not run, when
-this record was written.
+inputs over 150 ps. The hold stage's three rounds took 43.0, 40.9 and 38.8
+minutes (round 2 found 1 register input under 1 ps). The final stage
+(``reports/6_final_margin.rpt``, the stage's own timing) ended:
+
+.. code-block:: text
+
+   after: setup 10.0 ps (TNS 0.0), hold 3.4 ps, both corners; 58 cells to SLVT, 0 a step slower, 0 for the last setup margin
+   after: port registers' clock SS latest mean 832.3 ps, worst 38.7 ps from it (input_data[456]$_DFF_P_/CLK); FF earliest mean 481.7 ps, worst 32.8 ps from it (dec_data[148]$_DFF_P_/CLK)
+
+The top's ``signoff`` run, its own checks, its views and its power and
+drop by mode had not run when this record was written.
 
 Not checked
 -----------
 
-- The top on the tile with edge straps past its balance stage: its hold
-  and final stages, its ``signoff`` run (DRC and LVS of the top's stacks
+- The top on the tile with edge straps past its final stage: its ``signoff`` run (DRC and LVS of the top's stacks
   on the new straps among it), flat timing, scan, reset, the netlist
   bench, its views and its power and drop by mode.
 - The read-back of the tile's hand-off views with the straps: they were

@@ -62,10 +62,10 @@ the straps ([run record](runs/2026-12-28-rebuild-on-ocv-views.rst)).
   buffers that drive the tiles' clock pins to the tiles' south-west
   corners, 250 um from the pins (the middle of a driver's sinks was taken
   from the cells' origins; mended in 9b156a3). The top reruns from its
-  detailed route: after the balance stage setup is +10.4 ps and hold
-  -50.3 ps (the hold stage's to mend, on a long clock wire into tile 10's
-  north-strip registers), and the hold stage was running when this was
-  written. Until it is signed off, the top's
+  detailed route: its final stage ends at setup +10.0 ps and hold +3.4 ps
+  in the stage's own timing, port registers 38.7 ps (SS) and 32.8 ps (FF)
+  from their mean. Its `signoff` run, own checks and views have not run.
+  Until it is signed off, the top's
   figures below are those of 992ddda's build.
 
 ## Release 1.0
