@@ -103,6 +103,7 @@ $(TOP_BUILD)/stamps/synth.sha: TOP_STAMP_FILES = flow/mlse_top.mk $(TOP_CONFIG) 
 $(TOP_BUILD)/stamps/floorplan.sha: TOP_STAMP_FILES = flow/mlse_top/floorplan.tcl \
   flow/mlse_top/libraries.tcl flow/common/outline.tcl $(TOP_TILE_FILES) flow/mlse_top/tile_limits.py
 $(TOP_BUILD)/stamps/pdn.sha: TOP_STAMP_FILES = flow/mlse_top/pdn.tcl
+$(TOP_BUILD)/stamps/limits.sha: TOP_STAMP_FILES = flow/mlse_top/tile_limits.py
 $(TOP_BUILD)/stamps/place.sha: TOP_STAMP_FILES = flow/mlse_top/place.tcl flow/common/outline.tcl \
   flow/common/scan_swap.tcl flow/common/scan_stitch.tcl $(TOP_SDC) $(TOP_TILE_FILES)
 $(TOP_BUILD)/stamps/picture.sha: TOP_STAMP_FILES = flow/mlse_top/picture.tcl
@@ -141,16 +142,21 @@ $(TILE_DETAILED_VIEWS) &: $(TILE_DETAILED_ODB) $(TILE_BUILD)/5_2_route.spef $(TI
 	    $(TILE_OPENROAD) flow/mlse_tile/views.tcl > $(TILE_BUILD)/logs/5_views_$$corner.log 2>&1 || exit 1; \
 	done
 
-# the tile's views with input slew limits, for the flow's stages
-$(TOP_TILE_LIMIT_FILES): $(TOP_TILE_LIMITS)/mlse_tile_%.lib: $(TOP_TILE_VIEWS)/mlse_tile_%.lib \
-  flow/mlse_top/tile_limits.py
+# the tile's views with input slew limits, for the flow's stages. The
+# script is followed by its content stamp, and a file whose content comes out
+# the same keeps its date, so that a new checkout reruns no stage.
+define tile_limits_file
 	mkdir -p $(@D)
-	$(PYTHON) flow/mlse_top/tile_limits.py $(TOP_TILE_SLEW) $< $@
+	$(PYTHON) flow/mlse_top/tile_limits.py $(TOP_TILE_SLEW) $< $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+$(TOP_TILE_LIMIT_FILES): $(TOP_TILE_LIMITS)/mlse_tile_%.lib: $(TOP_TILE_VIEWS)/mlse_tile_%.lib \
+  $(TOP_BUILD)/stamps/limits.sha
+	$(tile_limits_file)
 
 $(TOP_PRELIM_TILE_LIMIT_FILES): $(TOP_PRELIM_TILE_LIMITS)/mlse_tile_%.lib: \
-  $(TOP_PRELIM_TILE_VIEWS)/mlse_tile_%.lib flow/mlse_top/tile_limits.py
-	mkdir -p $(@D)
-	$(PYTHON) flow/mlse_top/tile_limits.py $(TOP_TILE_SLEW) $< $@
+  $(TOP_PRELIM_TILE_VIEWS)/mlse_tile_%.lib $(TOP_BUILD)/stamps/limits.sha
+	$(tile_limits_file)
 
 # physical stages
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_SYNTH_NETLIST) $(TOP_BUILD)/stamps/floorplan.sha \
