@@ -111,8 +111,8 @@ clock arrival at the block's port registers, through ``at_mean_arrival`` of
 built that is the ideal clock edge. Once the flow marks the tree as built,
 it is the register whose arrival is nearest the mean at every corner, given
 as ``-reference_pin``. The routed SDC files have that choice made, and need
-no other file. In the views of the final top of 992ddda and its tile (the
-release's layout), and of the tile of c2d1c5a (with the VDD edge straps):
+no other file. In the views of the present build (the tile of c2d1c5a and
+the top of 9b156a3 on it):
 
 .. list-table::
    :header-rows: 1
@@ -125,30 +125,20 @@ release's layout), and of the tile of c2d1c5a (with the VDD edge straps):
      - FF (ps)
    * - top
      - core_clk
-     - ``input_data[542]$_DFF_P_/CLK``, both modes
-     - 734.1
-     - 490.5
+     - ``input_data[601]$_DFF_P_/CLK``, both modes
+     - 775.6
+     - 516.5
    * - top
      - pclk
-     - ``u_apb_slave.prdata[4]$_SDFFCE_PP0P_/CLK``, both modes
-     - 157.7
-     - 93.9
+     - ``u_apb_slave.prdata[23]$_SDFFCE_PP0P_/CLK``, both modes
+     - 163.4
+     - 99.4
    * - tile
-     - core_clk
-     - ``u_trellis.g_delay[3].sym_q[22]$_DFF_P_/CLK``, func
-     - 304.8
-     - 183.1
-   * - tile
-     - core_clk
-     - ``ref_level_q[121]$_DFF_P_/CLK``, shift
-     - 282.6
-     - 170.5
-   * - tile, c2d1c5a
      - core_clk
      - ``u_trellis.g_step[9].u_acs.g_state[3].g_survivor.surv_q[8]$_DFF_P_/CLK``, func
      - 320.2
      - 194.1
-   * - tile, c2d1c5a
+   * - tile
      - core_clk
      - ``ref_q[93]$_DFFE_PP_/CLK``, shift
      - 308.6
@@ -178,24 +168,12 @@ chooses the reference register in each corner's own session. At FF it took
 0.9 ps later. At SS it took ``u_broadcast_east.ref_level[65]$_DFF_P_/CLK``,
 but no worst path at SS starts or ends at a port.
 
-The views that these notes quote are those of the last build that ran to
-the end: the tile of d14a1b2 (the release's layout, signed off) and the
-final top of 992ddda built on it (not signed off), both by ``make -j2 -k
-signoff``. The final folders of both levels and the tile's views were kept
-apart, and ``make views`` at c2d1c5a wrote the views from them, with the
-block's OCV, and read them back (60 of 60 items pass)::
-
-   make views HANDOFF_TOP_FINAL=<saved>/mlse_top/final \
-              HANDOFF_TILE_FINAL=<saved>/mlse_tile/final \
-              HANDOFF_TILE_VIEWS=<saved>/mlse_tile/views \
-              HANDOFF_OUT=<out>
-
-The tables of insertion delays and of the model's arcs at the ports are read
-from these views by ``flow/common/view_ranges.py``. Other figures name their
-run. The tile of the present scripts (90c1fe8 on, with VDD edge straps) has
-the same signal pins and one more VDD strap at each side; its clock
-reaches its port registers 15.4 ps later at SS (mean 320.2 against
-304.8 ps), so a top built on it has views of its own.
+The views that these notes quote are those of the present build: the tile
+of c2d1c5a (tile scripts of 90c1fe8, with VDD edge straps) and the final top
+of 9b156a3 built on it, written by ``make views`` in ``make signoff``'s
+order and read back (60 of 60 items pass). The tables of insertion delays
+and of the model's arcs at the ports are read from these views by
+``flow/common/view_ranges.py``. Other figures name their run.
 
 Outline and pins
 ----------------
@@ -304,9 +282,9 @@ whose count stays above ``THRESH_LO``, with a valid window in every cycle.
 Mode                        Tile      Tile drop,           Top's     Top drop, VDD / VSS  Block
                                       VDD / VSS            cells     (own analysis)
 ==========================  ========  ===================  ========  ===================  ===========
-Steady trellis operation    29.89 mW  0.234% / 0.211%      36.6 mW   1.059% / 0.794%      512.2 mW
-Handover workload           18.70 mW  0.180% / 0.173%      36.1 mW   1.010% / 0.609%      333.0 mW
-DFE alone                   5.61 mW   0.175% / 0.173%      36.0 mW   0.966% / 0.500%      124.0 mW
+Steady trellis operation    29.89 mW  0.234% / 0.211%      37.3 mW   1.050% / 0.801%      515.5 mW
+Handover workload           18.70 mW  0.180% / 0.173%      36.8 mW   1.004% / 0.576%      336.0 mW
+DFE alone                   5.61 mW   0.175% / 0.173%      36.7 mW   0.963% / 0.503%      126.5 mW
 ==========================  ========  ===================  ========  ===================  ===========
 
 The tile's figures are its ``signoff`` run at c2d1c5a (steady trellis
@@ -318,12 +296,11 @@ the last VDD strap, where the rails were fed from one side only. The
 tile's worst nodes are clock buffers, whose current does not follow the
 tile's total power.
 
-The top's columns are those of the last top that ran to the end, 992ddda,
-on the tile without the edge straps (29.72, 18.56 and 5.50 mW in the three
-modes; run record Both levels on the timing models with OCV, power and
-drop by detector mode). Its own cells' power is the top's ``signoff`` run
-of each mode; the block's is that run's total at steady trellis operation
-and the top's own cells plus sixteen tiles in the other two. The top's drop
+The top's columns are the top of 9b156a3 on that tile. Its own cells' power
+is the top's ``signoff`` run of each mode; the block's is that run's total
+at steady trellis operation (37.3 mW of the top's cells and 478.2 mW of the
+tiles) and the top's own cells plus sixteen tiles in the other two, since
+the top's runs of those modes count no current in the tiles. The top's drop
 is the project's own analysis with each tile's current drawn along its
 straps (``flow/mlse_top/ir_check.tcl`` through ``make ir-check``, ideal
 bumps). The sign-off tool's own figure for the top's drop is still open
@@ -338,21 +315,22 @@ They are asynchronous in functional mode and come from one 100 MHz source in
 shift mode. ``pclk`` may stop between transfers while neither reset is low.
 The insertion delay from the pin to the registers, with the tiles' own
 trees and the block's derates (early for the smallest, late for the
-largest), is the clock tree path of each model (final top of 992ddda):
+largest), is the clock tree path of each model (present build):
 
 ==========  ======  ====================  ====================
 Clock       Edge    SS (ps)               FF (ps)
 ==========  ======  ====================  ====================
-core_clk    rise    641.3 to 823.6        440.9 to 551.2
-core_clk    fall    686.3 to 856.5        467.4 to 604.7
-pclk        rise    106.5 to 152.4        72.0 to 103.6
-pclk        fall    112.5 to 159.2        74.9 to 111.0
+core_clk    rise    682.4 to 861.5        459.2 to 574.0
+core_clk    fall    731.3 to 906.2        485.7 to 627.6
+pclk        rise    113.1 to 144.4        76.2 to 97.8
+pclk        fall    118.2 to 151.3        79.6 to 104.4
 ==========  ======  ====================  ====================
 
 The project's own clock report of the same top, with the 5% derates, puts
-the latest rising edge at SS at 739.9 to 812.6 ps at the top's registers
-and 812.3 to 837.3 ps at the tiles' registers, and the earliest at FF at
-448.5 to 492.8 ps and 445.8 to 454.5 ps (``flow/common/clock_report.tcl``).
+the latest rising edge at SS at 790.4 to 857.5 ps at the top's registers
+and 851.2 to 875.2 ps at the tiles' registers (the tile's pin plus its
+largest clock tree path), and the earliest at FF at 468.8 to 514.5 ps and
+464.1 to 474.3 ps (``flow/common/clock_report.tcl``).
 
 The chip's clock tree must treat ``core_clk`` and ``pclk`` of each block as
 sinks with these insertion delays, so that the block's port registers see
@@ -360,7 +338,7 @@ the edge together with the neighbours' registers. The port budgets below
 assume it. Time the block with propagated clocks: with an ideal clock,
 OpenSTA takes the clock tree path back out of the model's arcs, the largest
 from a launch and the smallest from a capture, and the result is off by up
-to the spread, 182.3 ps on the rising and 170.2 ps on the falling edge at
+to the spread, 179.1 ps on the rising and 174.9 ps on the falling edge at
 SS.
 
 Timing at the ports
@@ -389,35 +367,35 @@ mode at 1.
 The models give the same paths against the clock at the block's pin, with
 the block's own tree inside (the checks and clock-to-output of the model,
 ranges over each group and both edges, clock-to-output at 4 fF, as
-``flow/common/view_ranges.py`` reads them from the views of the final top
-of 992ddda; the checks carry the block's OCV):
+``flow/common/view_ranges.py`` reads them from the views of the present
+build; the checks carry the block's OCV):
 
 =================================  ===========================  ===========================
 Ports                              SS (ps)                      FF (ps)
 =================================  ===========================  ===========================
-``sym_data``, ``sym_valid``        setup -506.2 to -269.4,      setup -358.9 to -223.4,
-                                   hold 418.8 to 634.4          hold 327.8 to 441.6
-``txb_in``                         setup -520.0 to -446.9,      setup -353.7 to -332.4,
-                                   hold 593.2 to 648.1          hold 414.1 to 437.9
-APB inputs (``pclk``)              setup 130.2 to 652.5,        setup 34.4 to 325.3,
-                                   hold -202.5 to 67.5          hold -92.3 to 59.9
-``dec_data``, ``dec_valid``        810.2 to 895.6               535.8 to 575.1
-``txb_out``                        836.2 to 864.8               536.3 to 552.6
-APB outputs (``pclk``)             246.3 to 398.5               145.2 to 223.1
+``sym_data``, ``sym_valid``        setup -545.0 to -322.5,      setup -376.9 to -223.6,
+                                   hold 482.1 to 677.4          hold 330.7 to 462.4
+``txb_in``                         setup -555.4 to -473.7,      setup -371.0 to -345.7,
+                                   hold 623.6 to 689.4          hold 428.9 to 457.0
+APB inputs (``pclk``)              setup 148.4 to 653.4,        setup 45.2 to 319.2,
+                                   hold -197.8 to 72.3          hold -86.0 to 62.3
+``dec_data``, ``dec_valid``        853.9 to 934.6               558.6 to 602.8
+``txb_out``                        873.3 to 904.7               562.1 to 579.4
+APB outputs (``pclk``)             253.4 to 411.2               152.2 to 222.3
 =================================  ===========================  ===========================
 
 Three things about the models are easy to miss:
 
 * A model has one clock-to-output table, from the latest path. The earliest
-  path to an output is up to 30.5 ps earlier at SS and 19.7 ps at FF
-  (``scan_out[0]``), and on the APB outputs 19.0 ps at SS and 11.9 ps at
+  path to an output is up to 31.4 ps earlier at SS and 20.0 ps at FF
+  (``scan_out[0]``), and on the APB outputs 18.7 ps at SS and 11.6 ps at
   FF (``pslverr``), as the read-back check of the views measures it on the
-  final top of 992ddda, both sides with the derates. A hold check at the receiving neighbour on the
+  present build, both sides with the derates. A hold check at the receiving neighbour on the
   model is optimistic by that much, so the FEC decoder's and the APB
   master's hold must keep 25 ps of margin at FF, or be signed off flat with
   the netlist and SPEF.
 * The models are written without case analysis, so the arcs of a port are the
-  worse of its functional and its scan paths. ``scan_en`` needs 3.79 ns of
+  worse of its functional and its scan paths. ``scan_en`` needs 3.67 ns of
   setup at SS with the block's OCV, which only shift mode asks for. Set ``scan_en`` and
   ``test_mode`` to 0 in the chip's functional analysis, as the block's own
   SDC does.
@@ -589,18 +567,17 @@ Hand-off views.
 Open items
 ----------
 
-The tile of the present scripts (c2d1c5a, with the VDD edge straps) ends
+The tile of the present build (c2d1c5a, with the VDD edge straps) ends
 ``SIGNOFF PASS`` in ``make signoff``: setup +23.8 ps at SS, hold +14.1 ps
 at SS and +3.4 ps at FF, port-register skew 35.3 ps, clock-pin slew
 37.2 ps at TT, static drop 0.234% at 29.89 mW, and under 0.4% in every
-detector mode. A top on that tile had not run to the end when these notes
-were written. The last top that did, 992ddda on the tile without the edge
-straps, meets setup at every corner in both modes (+5.0 ps at SS), hold
-at every corner (+7.5 ps at SS, +1.8 ps at FF), port-register skew
-(38.0 ps at SS) and the clock-pin slew (46.7 ps at TT), the electrical
-limits (worst slew 293.2 ps at SS), DRC (0 violations), LVS and routing,
-and flat timing with all sixteen tiles passes, the slew inside the tiles
-included. It is not signed off on these items:
+detector mode. The top of the present build (9b156a3 on that tile) meets
+setup at every corner in both modes (+10.0 ps at SS), hold at every corner
+(+6.9 ps at SS, +3.4 ps at FF), port-register skew (30.7 ps at FF) and the
+clock-pin slew (45.2 ps at TT), the electrical limits (worst slew 291.1 ps
+at SS), DRC (0 violations), LVS and routing, and flat timing with all
+sixteen tiles passes, the slew inside the tiles included. It is not
+signed off on these items:
 
 .. list-table::
    :header-rows: 1
@@ -610,29 +587,28 @@ included. It is not signed off on these items:
      - Figure
      - What it means for integration
    * - Static drop, top
-     - 6.83% (VDD) and 5.67% (VSS) at the tiles' nodes against 1.6%, at
+     - 5.54% (VDD) and 5.70% (VSS) at the tiles' nodes against 1.6%, at
        steady trellis operation
      - The sign-off tool puts each tile's current at its centre line. The
        project's own analysis with the current along the straps reads
-       1.059% and 0.794% on that top (TT power, ideal bumps), and at most
-       1.010% in the other modes (Supply), which the open item lists as the
+       1.050% and 0.801% (TT power, ideal bumps), and at most 1.004% in
+       the other modes (Supply), which the open item lists as the
        stand-in. With the tile's 0.234% the block stays inside its 2%.
-   * - Top on the tile with edge straps
-     - not run to the end
-     - The tile's clock reaches its port registers 15.4 ps later at SS, so
-       the top's paths out of the tiles lose that much of setup margin and
-       those into them gain it. The top's figures, views and sign-off on
-       this tile are open.
    * - Release bars
      - release 1.0 (0063716): tile: control-logic mutants by its own bench
        (11 of 20, against 14); top: the drop item and the tile's release
      - Nothing may be open at a release. The tile's item is a test to
        write, which says nothing of the layout.
 
-``make views`` on the final files of the 992ddda build passes every item
+``make views`` on the final files of the present build passes every item
 of the check (60 of 60), with the block's OCV in the models. The chip-level
 items above (clock balancing to the insertion delays, hold margin on the
 model's outputs, the lanes' pitch) have not been tried at chip level.
+
+The top's setup margin at SS is 10.0 ps (``u_mode_ctrl.auto_dfe``) and its
+hold margin at FF 3.4 ps (``u_monitor.c1_acc[1]``, a scan input), as the
+sign-off run reads them on the extracted layout. Both are margins beyond
+the constraints' 27 ps setup and 8 ps hold uncertainty.
 
 The tile's routed shift SDC counts its port budgets from
 ``ref_q[93]$_DFFE_PP_/CLK``, which the clock reaches 11.6 ps before the

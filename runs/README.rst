@@ -492,3 +492,14 @@ built. Commit is the commit whose files made the figures.
      - not run
      -
      - :doc:`2026-12-28-edge-straps-and-top-models`
+   * - Top on the tile with edge straps to its final files, sign-off (recorded), own checks, views, and power and drop by detector mode
+     - 9b156a3 (tile c2d1c5a; ``signoff`` at a24f3df)
+     - top
+     - ``signoff`` OPEN (28 passed; open: ir, a ``tool:`` row, 5.54% / 5.70%): 515.5 mW; stand-in drop 1.050% / 0.801% PASS (handover 1.004% / 0.576%, DFE 0.963% / 0.503%); flat timing, scan, reset, netlist bench pass; views read back 60 of 60
+     - +10.0
+     - 0.0
+     - +6.9 (SS), +3.4 (FF)
+     - 0
+     - 0, LVS clean
+     - 4,161.1 (own cells)
+     - :doc:`2026-12-29-top-on-edge-strap-tile`

@@ -37,19 +37,19 @@ mlse_top,bench_symbols_per_cycle,96
 mlse_top,bench_trellis_cycles,6109
 mlse_top,bench_trellis_from_ns,469
 mlse_top,bench_trellis_to_ns,5889
-mlse_top,cell_area_um2,4131.52
+mlse_top,cell_area_um2,4161.13
 mlse_top,core_area_um2,206650
 mlse_top,die_area_um2,207038
 mlse_top,excepted_endpoints,940
 mlse_top,exceptions,18
-mlse_top,hold_slack_ns,0.001816
+mlse_top,hold_slack_ns,0.00338
 mlse_top,latency_less_lookahead_cycles,17
 mlse_top,latency_mode_difference,0
 mlse_top,max_delays_ns,0.9035
 mlse_top,outline_aspect,2.48989
 mlse_top,period_ns,0.9035
-mlse_top,power_mw,512.154
-mlse_top,setup_slack_ns,0.005007
+mlse_top,power_mw,515.499
+mlse_top,setup_slack_ns,0.01
 mlse_top,synth_cells,12279
 mlse_top,timed_endpoints,23621
-mlse_top,wire_length_um,639826
+mlse_top,wire_length_um,640968

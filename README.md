@@ -9,7 +9,7 @@ tap by sign-sign LMS, picks the detector with a hitless handover, and carries
 a 392-bit transmit pass-through. It is hardened on ASAP7 in two levels,
 `mlse_tile` (placed 16 times) and `mlse_top`.
 
-![Routed top, M6 and M7 (build of 992ddda, on the tile without edge straps)](runs/mlse_top_routed.png)
+![Routed top, M6 and M7 (build of 9b156a3, on the tile with edge straps)](runs/mlse_top_routed.png)
 
 ![Routed tile with the VDD edge straps (build of c2d1c5a, the tile scripts of 90c1fe8)](runs/mlse_tile_routed.png)
 
@@ -19,12 +19,16 @@ The RTL is frozen at commit 54863fc (see the specification's last section),
 with one change allowed after the freeze: `dec_valid` takes the west reset
 branch (39d72ba, from a setup miss of the second routed top).
 
-**The design is not signed off.** Release 1.0 (commit 0063716, below) is
-the last release. The present scripts give the tile VDD edge straps
-(90c1fe8); the tile is signed off on them, and the top is being rebuilt on
-that tile ([run record](runs/2026-12-28-edge-straps-and-top-models.rst)).
-The last top that ran to the end is that of 992ddda, on the tile without
-the straps ([run record](runs/2026-12-28-rebuild-on-ocv-views.rst)).
+**The design is not signed off**: the top ends `SIGNOFF OPEN` on the
+sign-off tool's drop item alone, a `tool:` row in `signoff/pending`, whose
+stand-in passes. Release 1.0 (commit 0063716, below) is the last release.
+The figures in this section come from one build: the tile of c2d1c5a (tile scripts of
+90c1fe8, with VDD edge straps) and the top of 9b156a3 on it, with
+`signoff` run at a24f3df ([run
+record](runs/2026-12-29-top-on-edge-strap-tile.rst)). The later d616b1e
+changes only how `make` dates the tile's views with slew limits; since the
+top's synthesis stamp hashes `flow/mlse_top.mk`, the first `make` after it
+builds the top again from its synthesis.
 
 - **Power and drop are judged at steady trellis operation.** The trellis is
   the detector after every core reset and on any channel whose count stays
@@ -32,7 +36,7 @@ the straps ([run record](runs/2026-12-28-rebuild-on-ocv-views.rst)).
   a valid window in every cycle), and `[power]` of both levels reads it.
   `signoff/NAME.handover.toml` and `NAME.dfe.toml` give power and drop in
   the other modes (`make power-modes`).
-- **Tile: `SIGNOFF PASS` at c2d1c5a** (`make signoff`'s run, figures in
+- **Tile: `SIGNOFF PASS`** (`make signoff`'s run, figures in
   `runs/signoff.csv`), with a VDD strap on M5 1.212 um from each side:
   29.89 mW at steady trellis operation, drop 0.234% (VDD) and 0.211% (VSS)
   against 0.4%, setup +23.8 ps and hold +14.1 ps at SS, hold +3.4 ps at
@@ -42,31 +46,22 @@ the straps ([run record](runs/2026-12-28-rebuild-on-ocv-views.rst)).
   straps, where the east ends of the VDD rails were fed from one side
   only. The first grid attempt (78ff4df, denser straps)
   missed setup by 77.5 ps and was reverted; its scripts run at that commit.
+- **Top: `SIGNOFF OPEN`** (28 passed; open: the drop item, a `tool:` row):
+  setup +10.0 ps at SS, hold +6.9 ps at SS and +3.4 ps at FF, port skew
+  30.7 ps at FF, clock-pin slew 45.2 ps, DRC and LVS clean, 515.5 mW at
+  steady trellis operation. The tool reads a drop of 5.54% (VDD) and 5.70%
+  (VSS) at the tiles' centre lines; the stand-in `make ir-check`, with each
+  tile's current along its straps, passes in every mode (1.050% / 0.801%
+  at steady trellis operation). Flat timing with all sixteen tiles, scan
+  through all 36 chains, the reset simulation and the bench's 18 runs on
+  the final netlists pass.
 - **Timing models carry the block's 5% OCV** on every check arc and on the
   clock tree paths, at both levels; the delay arcs take the chip's own
   derate. The read-back (`make views`) holds each model, timed with a
-  chip's derates, to the netlist timed with the block's. On the final files
-  of the 992ddda build, both levels' views pass it (60 of 60), and the
-  top's models written by the release's script fail it by up to 247.8 ps
-  of setup (`scan_en`) and 51.6 ps of hold (`scan_in`); at `sym_data` the
-  share is 42.9 to 52.6 ps at SS. The top's models in that build had
-  stopped on a command that this OpenROAD lacks (mended in c2d1c5a).
-- **Top of 992ddda: `SIGNOFF OPEN`** (28 passed; open: the drop item, a
-  `tool:` row), on the tile without edge straps: setup +5.0 ps at SS, hold
-  +1.8 ps at FF, port skew 34.1 ps at FF, 512.2 mW at steady trellis
-  operation. Tool drop 6.83% / 5.67%; the stand-in `make ir-check` passes
-  in every mode (trellis 1.059% / 0.794%). Flat timing, scan, reset and the
-  netlist bench pass.
-- **Top on the tile with edge straps: open.** Its first build stopped
-  after the balance stage at -368.9 ps of hold: the eco stage had moved the
-  buffers that drive the tiles' clock pins to the tiles' south-west
-  corners, 250 um from the pins (the middle of a driver's sinks was taken
-  from the cells' origins; mended in 9b156a3). The top reruns from its
-  detailed route: its final stage ends at setup +10.0 ps and hold +3.4 ps
-  in the stage's own timing, port registers 38.7 ps (SS) and 32.8 ps (FF)
-  from their mean. Its `signoff` run, own checks and views have not run.
-  Until it is signed off, the top's
-  figures below are those of 992ddda's build.
+  chip's derates, to the netlist timed with the block's; the views of this
+  build pass it (60 of 60). The top's models of the 992ddda build written
+  by the release's script fail the same check by up to 247.8 ps of setup
+  (`scan_en`) and 51.6 ps of hold (`scan_in`).
 
 ## Release 1.0
 
@@ -88,7 +83,8 @@ What is not, with its figure and cause:
 | Top, release | FAIL, 28 passed: the drop item and `levels` (the tile's release) | Nothing may be open at a release; the drop item is, and the tile fails its release. |
 | `make -j2 -k signoff` wall time | 5.3 hours (18,975 s) against 4.5 hours | Three detailed routes of the top (its own, the eco stage's and hold round 1's), each of which sweeps the whole die twice, and the global route stage's hold repair (about 30 minutes). |
 
-Weaknesses: the top's port registers are 37.5 ps from their mean at FF
+Weaknesses of the release (the present build's are in the integration
+notes, Open items): the top's port registers are 37.5 ps from their mean at FF
 against 45.2 ps; the top's setup margin at SS is 4.6 ps; the tile's
 routed shift SDC leaves +0.01 ps of shift hold at SS (integration notes,
 Open items). `tb/pending` has no rows.
@@ -101,24 +97,24 @@ Open items). `tb/pending` has no rows.
 | Look-ahead depth | 4 to 8 | 4 | [depth sweep](runs/2026-12-23-depth-sweep.rst), be6bde4 |
 | Tile cells | about 42,000 (specification, Size) | 42,304 routed | tile's `signoff` PASS, c2d1c5a |
 | Tile setup / hold, routed, extracted | 0 ps or better | +23.8 ps (SS), +105.8 (TT), +143.1 (FF) / +14.1 ps (SS), +9.0 (TT), +3.4 (FF), TNS 0 | tile's `signoff` PASS, c2d1c5a |
-| Top setup / hold, routed, extracted | 0 ps or better | func +5.0 ps (SS), +160.9 (TT), +220.0 (FF), shift +112.4 ps (SS) / +7.5 ps (SS), +5.2 (TT), +1.8 (FF), both modes, TNS 0 | top's `signoff`, build of 992ddda (on the tile without edge straps) |
-| Outline | about 2.5:1, long side east-west | 717.984 x 288.36 um, 2.49:1 | check_final, release run, 0063716 |
-| Channels between tiles | at most 12 um | 6.48 um | check_final, release run, 0063716 |
+| Top setup / hold, routed, extracted | 0 ps or better | func +10.0 ps (SS), +133.0 (TT), +193.7 (FF), shift +98.2 ps (SS) / +6.9 ps (SS), +8.6 (TT), +3.4 (FF), both modes, TNS 0 | top's `signoff`, build of 9b156a3 (tile of c2d1c5a) |
+| Outline | about 2.5:1, long side east-west | 717.984 x 288.36 um, 2.49:1 | check_final, build of 9b156a3 (tile of c2d1c5a) |
+| Channels between tiles | at most 12 um | 6.48 um | check_final, build of 9b156a3 (tile of c2d1c5a) |
 | Tile utilization | 58% | 57.9% routed | tile's `signoff` PASS, c2d1c5a |
-| SLVT share | at most 35% per level | tile 25.2%, top 9.4% of cells, routed | check_final, release run, 0063716 |
+| SLVT share | at most 35% per level | tile 25.5%, top 9.1% of cells, routed | check_final, build of 9b156a3 (tile of c2d1c5a) |
 | Tile static IR drop, steady trellis operation | at most 0.4% | 0.234% (VDD), 0.211% (VSS) at 29.89 mW | tile's `signoff` PASS, c2d1c5a ([record](runs/2026-12-28-edge-straps-and-top-models.rst)) |
 | Tile static IR drop, handover workload | at most 0.4% | 0.180% (VDD), 0.173% (VSS) at 18.70 mW | `signoff/mlse_tile.handover.toml --only power,ir`, c2d1c5a |
 | Tile static IR drop, DFE alone | at most 0.4% | 0.175% (VDD), 0.173% (VSS) at 5.61 mW (0.461% on VDD without the edge straps, d14a1b2) | `signoff/mlse_tile.dfe.toml --only power,ir`, c2d1c5a |
-| Block power by mode | - | steady trellis operation 512.2 mW (the top's `signoff`), handover workload 333.0 mW, DFE alone 124.0 mW (the top's own 36.1 and 36.0 mW and sixteen times the tile's run of the mode) | build of 992ddda, on the tile without edge straps |
+| Block power by mode | - | steady trellis operation 515.5 mW (the top's `signoff`: 37.3 mW own, 478.2 mW tiles), handover workload 336.0 mW, DFE alone 126.5 mW (the top's own 36.8 and 36.7 mW and sixteen times the tile's run of the mode) | build of 9b156a3 (tile of c2d1c5a) |
 | Tile DRC, LVS | clean | clean | tile's `signoff` PASS, c2d1c5a |
 | Tile clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | port skew 35.3 / 31.8 / 29.6 ps (SS/TT/FF), slew 37.2 ps | same |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | top's `signoff`, release run, 0063716 |
 | Mutants caught, tile | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the tile's bench (d14a1b2 and the release run); 29 of 30, 11 of 20 by its own bench alone (the release bar) | tile's `signoff`, d14a1b2; `--release`, release run, 0063716 |
 | Coverage | 90% lines and branches | 100% and 100% (tile), 99.7% and 99.2% (top) | `signoff`, release run, 0063716 |
-| Top static IR drop, by mode | at most 1.6% | own analysis (`make ir-check`): steady trellis 1.059% (VDD), 0.794% (VSS); handover workload 1.010%, 0.609%; DFE alone 0.966%, 0.500%; the tool item reads 6.83% and 5.67% at steady trellis operation (a `tool:` row) | build of 992ddda, on the tile without edge straps |
-| Top DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | top's `signoff`, build of 992ddda |
-| Top clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 734.1 ps (SS mean), port skew 38.0 / 24.8 / 34.1 ps (SS/TT/FF), slew 46.7 ps | same |
-| Top slew | at most 320 ps | 293.2 ps worst at SS; flat timing: no pin over, the tiles' insides included | same, and flat timing |
+| Top static IR drop, by mode | at most 1.6% | own analysis (`make ir-check`): steady trellis 1.050% (VDD), 0.801% (VSS); handover workload 1.004%, 0.576%; DFE alone 0.963%, 0.503%; the tool item reads 5.54% and 5.70% at steady trellis operation (a `tool:` row) | build of 9b156a3 (tile of c2d1c5a) |
+| Top DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | top's `signoff`, build of 9b156a3 (tile of c2d1c5a) |
+| Top clock | port skew at most 45 ps, pin slew at most 60 ps (TT) | latency 775.6 ps (SS mean), port skew 30.3 / 25.4 / 30.7 ps (SS/TT/FF), slew 45.2 ps | same |
+| Top slew | at most 320 ps | 291.1 ps worst at SS; flat timing: no pin over, the tiles' insides included | same, and flat timing |
 
 What is open is listed in `signoff/pending` and `tb/pending` where the
 `signoff` command runs, and in [runs/](runs/README.rst), which also holds
